@@ -1,0 +1,570 @@
+.. ===========================================================================
+.. specification.rst : Souris-DMR moire detector and corrector specification
+.. ===========================================================================
+
+==========================================
+Souris-DMR moire detector and corrector
+==========================================
+
+1. Design
+=========
+
+Souris-DMR finds and removes colour moire in 12-bit Bayer raw. It sits in
+the raw pipe of the ISP between the fetch unit (west) and the demosaic (east)
+and runs on one core clock of 1.40 GHz (714 ps) in ASAP7.
+
+A stripe is 2,048 pixels wide and arrives as eight interleaved sub-stripes
+of 256 pixels. Beat n of a row carries column n of all eight sub-stripes, one
+12-bit sample per 16-bit container, so the block moves one 8-sample column
+slice per clock and sustains 8 samples per clock (11.2 Gpix/s) with no idle
+cycle inside a stripe.
+
+Each sub-stripe is one lane and is processed by its own tile. Lanes are
+independent: a window that reaches past a sub-stripe edge takes the period-2
+extension of section 4.2 and never the neighbouring lane's pixels. The top
+stores the last seven rows in line buffers and sends every tile an 8-row
+column per clock. The tile evaluates an 8x8 Hann-windowed transform at
+``N_BINS`` bins near the Nyquist corners, turns the magnitudes into one 8-bit
+confidence per orientation, accumulates them over 32x32 blocks, and corrects
+the pixel with one of four directional filters on the colour difference,
+blended with the raw pixel by a confidence weight. The top smooths the block
+confidence over 3x3 blocks and returns it to the tiles for later block rows.
+
+Every output sample is defined exactly by sections 4 to 6, so the RTL output
+is bit-exact against the reference model in ``model/``.
+
+2. Levels and parameters
+========================
+
+The design has two levels. The tile is one hardened partition with eight
+identical instances, instantiated without parameter overrides.
+
+.. table:: Levels
+
+   =====  ==============  ========================  =================
+   Level  Module          Instances                 Cells (estimate)
+   =====  ==============  ========================  =================
+   Top    ``souris_dmr``  1                         30,000 own
+   Tile   ``dmr_tile``    ``u_tile_0`` to ``_7``    34,000 each
+   =====  ==============  ========================  =================
+
+The package ``dmr_pkg`` holds the sizing parameter and the fixed tables.
+
+.. table:: Package parameters
+
+   ================  =====  ===================================================
+   Name              Value  Meaning
+   ================  =====  ===================================================
+   ``N_BINS``        12     Bins evaluated per pixel, 4 to 16 (section 4.4)
+   ``CONF_SHIFT``    16     Magnitude to confidence scale (section 4.5)
+   ``CREDIT_LIMIT``  24     Outstanding beats that close ``s_axis_tready``
+   ``QUEUE_DEPTH``   32     Output queue entries
+   ================  =====  ===================================================
+
+3. Stream format
+================
+
+Both stream ports carry 128-bit beats. Lane k occupies bits 16k+11 to 16k.
+Input bits 16k+15 to 16k+12 are ignored, and the block drives them as 0 on
+the output.
+
+.. table:: Stream framing
+
+   ============  ==================================================
+   Signal        Meaning
+   ============  ==================================================
+   ``tlast``     Last beat of a row (column 255)
+   ``tuser[0]``  First beat of a stripe (row 0, column 0)
+   ``tuser[1]``  Last beat of a stripe (last row, column 255)
+   ============  ==================================================
+
+A stripe has 256 columns and any number of rows from 1 to 65,535. The block
+counts columns itself. The column counter restarts at 0 on a beat with
+``tuser[0]`` and after column 255. A beat accepted with no stripe open is
+taken as the first beat of a stripe, and sets ``FRAME_ERR`` if it lacks
+``tuser[0]``. A beat whose ``tlast`` differs from
+(column = 255), or a ``tuser[1]`` beat that is not at column 255, sets the
+sticky ``FRAME_ERR`` status bit and is otherwise processed as counted. The
+output uses the same framing, and its beat n carries pixel column n of the
+eight lanes.
+
+4. Pixel processing
+===================
+
+4.1 Window
+----------
+
+The window of pixel (r, c) of a lane holds rows r-7 to r and columns c-4
+to c+3 of that lane. Window coordinates are y = 0 to 7 (row r-7+y) and
+x = 0 to 7 (column c-4+x), so the pixel itself is at (y, x) = (7, 4). There
+are no rows below the pixel, so the last row of a stripe needs no flush.
+
+4.2 Period-2 extension
+----------------------
+
+A window coordinate outside the sub-stripe takes the nearest sample of the
+same Bayer phase.
+
+.. table:: Extension of columns and rows
+
+   ===================  ===================================
+   Coordinate q         Sample used
+   ===================  ===================================
+   column q < 0         column (q mod 2), so -1, -2, -3, -4 take 1, 0, 1, 0
+   column q > 255       column 254 + (q mod 2), so 256, 257, 258 take 254, 255, 254
+   row q < 0            row (q mod 2) of the same stripe
+   ===================  ===================================
+
+Row 0 of a stripe is not processed. Its window would need row 1, which
+arrives 256 clocks later, so every pixel of row 0 leaves with its raw value
+and contributes a confidence of 0 to the block sums. From row 1 on, rows
+above the stripe follow the table, and rows 0 and 1 are always present.
+
+4.3 Window coefficients
+-----------------------
+
+The window is the Hann window sampled at the pixel centres,
+
+   w[n] = 0.5 - 0.5 cos(2 pi (n + 0.5) / 8),   n = 0 to 7.
+
+For a frequency index k from -4 to 4 the complex coefficient
+A(k, n) = Ar(k, n) + i Ai(k, n) is
+
+   Ar(k, n) =  rnd(127 w[n] cos(pi k (2n - 7) / 8))
+
+   Ai(k, n) = -rnd(127 w[n] sin(pi k (2n - 7) / 8))
+
+where rnd rounds half away from zero. The results are signed 8-bit constants.
+A(-k, n) is the complex conjugate of A(k, n). The non-negative indices are
+listed below for n = 0 to 7.
+
+.. table:: Coefficients Ar(k, n) and Ai(k, n)
+
+   ===  =======================================  ===========================================
+   k    Ar(k, 0..7)                              Ai(k, 0..7)
+   ===  =======================================  ===========================================
+   0    5, 39, 88, 122, 122, 88, 39, 5           0, 0, 0, 0, 0, 0, 0, 0
+   1    -4, -15, 34, 113, 113, 34, -15, -4       2, 36, 81, 47, -47, -81, -36, -2
+   2    3, -28, -62, 86, 86, -62, -28, 3         -3, -28, 62, 86, -86, -62, 28, 3
+   3    -2, 36, -81, 47, 47, -81, 36, -2         4, -15, -34, 113, -113, 34, 15, -4
+   4    0, 0, 0, 0, 0, 0, 0, 0                   -5, 39, -88, 122, -122, 88, -39, 5
+   ===  =======================================  ===========================================
+
+Ar is even about n = 3.5 and Ai is odd, so a 1-D transform can be formed from
+the pair sums p[n] + p[7-n] and differences p[n] - p[7-n], n = 0 to 3.
+
+4.4 Bin table and transform
+---------------------------
+
+Bin i has a horizontal index u, a vertical index v and an orientation o. The
+first ``N_BINS`` entries of the table are evaluated. The order keeps all four
+orientations present for any ``N_BINS`` of 4 or more.
+
+.. table:: Bin table
+
+   =====  ====  ====  ===========  =====  ====  ====  ===========
+   Bin    u     v     Orientation  Bin    u     v     Orientation
+   =====  ====  ====  ===========  =====  ====  ====  ===========
+   0      3     0     0            8      3     1     0
+   1      0     3     1            9      1     3     1
+   2      3     3     2            10     3     2     2
+   3      3     -3    3            11     3     -2    3
+   4      4     1     0            12     3     -1    0
+   5      1     4     1            13     -1    3     1
+   6      2     3     2            14     2     2     2
+   7      2     -3    3            15     2     -2    3
+   =====  ====  ====  ===========  =====  ====  ====  ===========
+
+Orientation 0 is a pattern that varies along the row (vertical stripes),
+1 one that varies down the column, 2 one that varies along the falling
+diagonal (x and y growing together) and 3 one that varies along the rising
+diagonal.
+
+With P[y][x] the window samples, the transform of bin i is the exact integer
+
+   F(i) = sum over y, x of A(v, y) A(u, x) P[y][x]
+
+with the complex product taken in full. The sum is separable: a column stage
+forms G(v, x) = sum over y of A(v, y) P[y][x] for each vertical index in use,
+and a row stage forms F = sum over x of A(u, x) G(v, x). No intermediate
+result is rounded or truncated. The bounds are |Re G|, |Im G| < 2^21 and
+|Re F|, |Im F| < 2^30, so signed widths of 22 and 31 bits hold every value.
+
+4.5 Magnitude and confidence
+----------------------------
+
+For each bin, with a = |Re F| and b = |Im F|,
+
+   M(i) = max(a, b) + floor(3 min(a, b) / 8).
+
+For each orientation o, the peak K(o) is the largest M(i) over the evaluated
+bins of that orientation, and the pixel confidence is
+
+   c(o) = min(255, floor(K(o) / 2^16)).
+
+A sinusoidal pattern of amplitude A samples at one bin gives c of about 2A.
+In row 0 of a stripe every c(o) is taken as 0 (section 4.2).
+
+4.6 Block accumulation
+----------------------
+
+A lane holds eight blocks of 32 columns, and block rows are 32 rows tall,
+counted from row 0 of the stripe. For each block and orientation the tile
+sums c(o) over the 1,024 pixels of the block and reports
+
+   R(o) = floor(sum / 1024)
+
+when the block's last pixel (row 32J+31, column 32b+31) has been accumulated.
+Block row J of lane k, block b is numbered block column i = 8k + b of the
+stripe (0 to 63). A block row cut short by the end of the stripe is never
+reported.
+
+4.7 Smoothed block confidence
+-----------------------------
+
+The top smooths the raw block confidence R of block rows J-1 to J+1 over 3x3
+blocks in two separable passes, each truncated:
+
+   V_J[i] = floor((R_{J-1}[i] + 2 R_J[i] + R_{J+1}[i]) / 4)
+
+   S_J[i] = floor((V_J[i-1] + 2 V_J[i] + V_J[i+1]) / 4)
+
+per orientation, with R_{-1} = R_0, V_J[-1] = V_J[0] and V_J[64] = V_J[63].
+S_J is applied to the pixels of block row J+3. Block rows 0 to 2 get a
+smoothed confidence of 0. With ``CTRL.BLOCK_EN`` at 0 every block gets 0.
+
+Block row J+3 is the earliest that every block can use, because lane k's first
+block needs lane k-1's last block of row J+1, which finishes only one pixel
+before block row J+2 starts.
+
+4.8 Colour difference and directional filters
+---------------------------------------------
+
+The corrector uses rows y = 3, 5 and 7 and columns x = 1 to 7 of the window.
+The doubled horizontal colour difference at a window position is
+
+   D(y, x) = 2 P[y][x] - P[y][x-1] - P[y][x+1].
+
+Each orientation selects one filter. Every filter takes positions of the
+pixel's own Bayer phase, and its weights sum to 4.
+
+.. table:: Directional filters
+
+   ===========  =====================================  ===================
+   Orientation  Sum E(o)                               Direction
+   ===========  =====================================  ===================
+   0            D(7,2) + 2 D(7,4) + D(7,6)             along the row
+   1            D(3,4) + D(5,4) + 2 D(7,4)             up the column
+   2            2 D(5,2) + 2 D(7,4)                    falling diagonal
+   3            2 D(5,6) + 2 D(7,4)                    rising diagonal
+   ===========  =====================================  ===================
+
+With H = P[7][3] + P[7][5], the filtered pixel is
+
+   Q(o) = floor((4 H + E(o) + 4) / 8).
+
+On any field that repeats with period 2 in both directions (a flat colour
+field), every D of one phase is equal, so Q equals the raw pixel exactly.
+
+4.9 Weight and blend
+--------------------
+
+The effective confidence per orientation is e(o) = max(c(o), s(o)), where
+s(o) is the smoothed block confidence of the pixel's block (section 4.7).
+The selected orientation o* is the one with the largest e(o), the lowest
+index winning a tie. With T = ``THRESH`` and G = ``GAIN`` (4.4 fixed point),
+
+   W = min(256, floor(max(e(o*) - T, 0) G / 16)).
+
+W is forced to 0 when ``CTRL.ENABLE`` is 0 and in row 0 of a stripe. With
+X the raw pixel P[7][4] and Q = Q(o*), the output is
+
+   Y = sat(X + floor(((Q - X) W + 128) / 256))
+
+where sat limits to 0 to 4095. The blend therefore rounds half up and
+saturates to 12 bits. With W = 0, or Q = X, the output equals the raw pixel.
+
+5. Data path and timing
+=======================
+
+5.1 Top pipeline
+----------------
+
+The stream input registers each accepted beat with its column and row
+position. Row R of a stripe is written into line-buffer bank R mod 8 at the
+column's address, and the same address is read from the other seven banks in
+the same cycle, so no single-port macro is read and written together. The
+feeder places the eight rows of the column in window order (slot y holds row
+r-7+y) and applies the row extension of section 4.2. For slot y it selects
+row q = r-7+y, or (q mod 2) when q < 0, from the incoming beat when that row
+is row r and from bank (q mod 8) otherwise. Each tile receives the 96-bit
+column of its lane through a transport register under its own column of the
+floorplan.
+
+5.2 Tile pipeline
+-----------------
+
+The column stage forms G(v, x) for each vertical index in use and the 36
+corrector samples of rows 3, 5 and 7, once per column. A shift register of
+eight column results advances on each valid column. Pixel c's window is
+complete when column c+3 enters (column 255 for c = 252 to 255). For c = 0 to
+3 the row-start multiplexers supply the left extension from the register.
+When column 255 enters, its last seven columns are copied into a tail
+register, which supplies pixels 253, 254 and 255 in the three following
+clocks whatever the input does, so the main register is free for the next
+row. Pixels of one lane therefore leave in raster order at most one per clock.
+
+5.3 Latency
+-----------
+
+Latency is counted in clocks from the rising edge at which the beat carrying
+the last sample of a pixel's window is accepted on ``s_axis`` to the rising
+edge at which the beat carrying the corrected pixel is accepted on
+``m_axis``. The last sample of pixel (r, c) is column min(c+3, 255) of row r.
+The budget below applies with ``m_axis_tready`` held high.
+
+.. table:: Latency budget of an interior pixel
+
+   ==============================  ======
+   Stage                           Clocks
+   ==============================  ======
+   Input register                  1
+   Line-buffer address and read    2
+   Feeder rotation                 1
+   Spine-to-tile transport         1
+   Tile input register             1
+   Column transform                2
+   Row transform                   3
+   Magnitude                       2
+   Peak and confidence             2
+   Weight, blend, round, saturate  3
+   Tile output and transport       1
+   Output register                 1
+   Total                           20
+   ==============================  ======
+
+Pixels 253, 254 and 255 of a row leave 21, 22 and 23 clocks after column 255,
+so every pixel of a stripe has a latency of at most 23 with the output ready,
+input gaps included. The limit is 24. Row 0 follows the same pipeline.
+
+5.4 Flow control
+----------------
+
+The data path never stalls. The count O of outstanding beats is the number
+of accepted input beats less the number of accepted output beats. At the
+full rate O is 23. ``s_axis_tready`` is a register, and is set for the next
+clock only when all of the following hold:
+
+* neither reset is acting on the core logic (section 7),
+* the block is not draining the end of a stripe,
+* O after this clock is less than ``CREDIT_LIMIT`` (24),
+* this clock does not accept a beat with ``tuser[1]``.
+
+O is therefore at most 24, and once the output has been ready for the
+pipeline depth again, at most one beat waits in the output queue, so every
+pixel keeps a latency of at most 24. The output queue holds 32 entries of
+eight pixels with their framing. With the output ready and the queue empty
+the queue is bypassed.
+
+5.5 End of stripe and settings
+------------------------------
+
+The accepted ``tuser[1]`` beat starts a drain. ``s_axis_tready`` stays low
+until O is 0, which is 24 clocks after that beat when the output is ready.
+The block is drained when no stripe is open and O is 0.
+
+The shadow copies of ``CTRL``, ``THRESH`` and ``GAIN`` in the core domain
+follow the register file in every clock while the block is drained,
+including after either reset. They freeze at the clock that accepts the
+``tuser[0]`` beat, so a write that has completed on the AXI4-Lite side before
+that clock applies to the whole stripe, and a later one waits for the next
+stripe. A new ``tuser[0]`` beat is accepted only when the block is drained,
+so no pixel sees settings from two stripes.
+
+6. Confidence store
+===================
+
+The store is one ``fakeregfile_128x64`` with one read and one write port, and
+holds two entries for each of the 64 block columns. Address bits are
+{slot, lane, block} with slot = J mod 2. Bits 31 to 0 of an entry hold
+R(o) and bits 63 to 32 hold V or S, each orientation o at bits 8o+7 to 8o
+of its half.
+
+.. table:: Entry contents at the start of block row J
+
+   ===========  ==============  ==========================================
+   Slot         Bits 31 to 0    Bits 63 to 32
+   ===========  ==============  ==========================================
+   J mod 2      R_{J-2}         S_{J-3}
+   (J+1) mod 2  R_{J-1}         V_{J-2}, turned into S_{J-2} during row J
+   ===========  ==============  ==========================================
+
+During block row J the tiles use S_{J-3} from slot J mod 2. The schedule of
+one block row J is:
+
+#. At the start of every block b of every row, the top reads the eight entries
+   (lane 0 to 7, block b, slot J mod 2) and presents S_{J-3} to each tile
+   (section 8.3). This is 8 reads per 32 columns.
+#. When block b of R_J arrives from the tiles, for each lane the top reads
+   slot J mod 2 (R_{J-2}) and slot (J+1) mod 2 (R_{J-1}), forms V_{J-1} and
+   writes {V_{J-1}, R_J} into slot J mod 2. The S_{J-3} that this overwrites
+   was read for the last time at the start of the same block in the same
+   row. This is 16 reads and 8 writes per 32 columns, in the last row of
+   the block row only.
+#. In block row J+1, a pass over i = 0 to 63 reads V_{J-1} from slot J mod 2
+   and writes S_{J-1}[i] into bits 63 to 32 of the same entry through the
+   write mask, keeping V_{J-1}[i-1] and V_{J-1}[i] in registers so that the
+   in-place overwrite runs in increasing i. This is 64 reads and 64 writes
+   per block row, in free read cycles.
+
+The first arrival of a stripe (J = 0) writes R_0 alone, and the second
+(J = 1) takes R_0 for R_{-1}. The peak read load is 24 reads in 32 clocks,
+and the write load 8, so the two-port macro never stalls the data path.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+``clk`` is the core clock at 714 ps. ``s_axil_aclk`` at 1,428 ps is divided
+from the core clock outside the block, and its rising edges coincide with
+every other rising edge of ``clk`` at the ports. Both are created on their
+ports and timed together. The crossing between them is synchronous and has
+no synchronizer. The skew between the two clock ports on the chip must not
+exceed 20 ps, and this allowance is added to the uncertainty of every path
+between the two clocks, for setup and hold, in both directions.
+
+7.2 Resets
+----------
+
+Both resets are synchronous and active low.
+
+.. table:: Resets
+
+   ==================  ===========================  =========================
+   Item                ``rst_n``                    ``s_axil_aresetn``
+   ==================  ===========================  =========================
+   Domain              core (``clk``)               AXI4-Lite (``s_axil_aclk``)
+   Distribution        two registers at the top,    used directly
+                       one more in each tile
+   Minimum length      2 ``clk`` cycles             1 ``s_axil_aclk`` cycle
+   Port held           ``s_axis_tready`` = 0,       ``awready``, ``wready``,
+                       ``m_axis_tvalid`` = 0        ``arready``, ``bvalid``,
+                                                    ``rvalid`` = 0
+   ==================  ===========================  =========================
+
+``rst_n`` alone clears the stream position, every pipeline valid bit, the
+output queue, the drain state, the credit count, the confidence store
+sequencer and ``STATUS``. Pixels in flight are lost, and line-buffer and
+confidence-store contents are not cleared (a new stripe never reads them
+before writing). The register file keeps its values, and the shadows reload
+from it because the block is drained after reset. Counting the rising edges
+that sample ``rst_n`` high from 1, the top logic leaves reset at edge 3 and
+the tiles at edge 4, and the first beat can be accepted at edge 4. One clock
+of reset clears every valid bit, and the minimum of two clocks makes every
+assertion span a rising edge of ``s_axil_aclk``.
+
+``s_axil_aresetn`` alone returns the registers to their reset values and
+ends any AXI4-Lite transaction without a response. The core goes on. A
+stripe in progress keeps its frozen shadows, and the next stripe takes the
+reset values unless they are written again first.
+
+8. Tile interface
+=================
+
+8.1 Ports
+---------
+
+The tile ports are listed below. All are synchronous to ``clk``.
+
+.. table:: Tile ports
+
+   ====================  ===  =====  ==============================================
+   Port                  Dir  Width  Meaning
+   ====================  ===  =====  ==============================================
+   ``clk``               in   1      Core clock
+   ``rst_n``             in   1      Reset from the top's distribution register
+   ``col_valid``         in   1      A column is present
+   ``col_data``          in   96     Slot y (row r-7+y) at bits 12y+11 to 12y
+   ``col_x``             in   8      Column index c
+   ``col_row0``          in   1      The column belongs to row 0 of a stripe
+   ``col_brow_last``     in   1      Row index mod 32 is 31
+   ``col_stripe_last``   in   1      Last column of a stripe (with c = 255)
+   ``sconf_data``        in   32     Smoothed confidence s(o) at bits 8o+7 to 8o
+   ``ctl_enable``        in   1      Shadow of ``CTRL.ENABLE``
+   ``ctl_thresh``        in   8      Shadow of ``THRESH``
+   ``ctl_gain``          in   8      Shadow of ``GAIN``
+   ``pix_valid``         out  1      A corrected pixel is present
+   ``pix_data``          out  12     Corrected pixel Y
+   ``pix_last``          out  1      Pixel column 255
+   ``pix_sof``           out  1      First pixel of a stripe
+   ``pix_eos``           out  1      Last pixel of a stripe
+   ``blk_valid``         out  1      A block has finished (one clock)
+   ``blk_index``         out  3      Block b within the lane
+   ``blk_conf``          out  32     R(o) at bits 8o+7 to 8o
+   ``scan_en``           in   1      Scan shift enable
+   ``scan_in``           in   8      Scan chain inputs
+   ``scan_out``          out  8      Scan chain outputs
+   ====================  ===  =====  ==============================================
+
+8.2 Column protocol
+-------------------
+
+A column is transferred in each clock with ``col_valid`` high, and the tile
+always takes it. Columns of a row arrive in order 0 to 255 with any gaps, and
+rows follow in order. The flags are valid with ``col_valid``.
+
+8.3 Smoothed confidence protocol
+--------------------------------
+
+The tile samples ``sconf_data`` in the clock of the column whose ``col_x``
+is 32b+3 and applies it to pixels 32b to 32b+31 of that row. The top
+therefore presents s(o) of lane k, block b of the current block row with
+column 32b+3 of every row, and 0 in block rows 0 to 2 or with
+``CTRL.BLOCK_EN`` at 0.
+
+8.4 Output protocol
+-------------------
+
+The tile presents each corrected pixel for one clock with ``pix_valid``,
+in raster order and a fixed 14 clocks after the clock in which the column
+that completes its window is presented (15 to 17 for the tail pixels). All eight tiles receive the same
+column timing, so their pixels leave together and the output stage takes
+the framing from lane 0. ``blk_valid`` pulses with ``blk_index`` and
+``blk_conf`` in the clock that the block's last pixel is accumulated.
+
+9. Registers
+============
+
+The AXI4-Lite slave has a 12-bit address, 32-bit data and word-aligned
+registers. Address bits 1 and 0 are ignored, the write strobes select the
+bytes written, and the protection signals are not carried. Other addresses
+read as 0 and ignore writes. Every response is OKAY.
+
+.. table:: Register map
+
+   =======  ================  ======  ===========  ===============================================
+   Offset   Name              Access  Reset        Fields
+   =======  ================  ======  ===========  ===============================================
+   0x000    ``ID``            RO      0x444D52_nn  Bits 31 to 8 the block code, bits 7 to 0 ``N_BINS``
+   0x004    ``CTRL``          RW      0x0000_0003  Bit 0 ``ENABLE``, bit 1 ``BLOCK_EN``
+   0x008    ``THRESH``        RW      0x0000_0010  Bits 7 to 0 threshold T
+   0x00C    ``GAIN``          RW      0x0000_0010  Bits 7 to 0 gain G, 4.4 fixed point
+   0x010    ``STATUS``        RO/W1C  0x0000_0000  Bit 0 ``BUSY``, bit 1 ``FRAME_ERR`` (write 1 clears)
+   0x014    ``STRIPES``       RO      0x0000_0000  Bits 15 to 0 stripes completed since ``rst_n``
+   =======  ================  ======  ===========  ===============================================
+
+``BUSY`` is 1 while the block is not drained. Unused bits read as 0. The
+ordering rules for requests that meet on one register are in
+``doc/interface.rst``.
+
+10. Scan and clock gating
+=========================
+
+Every flop is a scan flop, and every clock gate is an integrated gate whose
+test enable is ``scan_en``. The tile has 8 chains and the top 4. At the top
+ports, chains 0 to 3 are the top's own and chains 4+8k to 11+8k belong to
+tile k. Scan is inserted after the floorplan, and the RTL carries the scan
+ports with outputs tied low. A chain that crosses from one clock tree to the
+other gets a lockup latch. In the functional mode ``scan_en`` is 0.
