@@ -79,12 +79,18 @@ the output.
    ============  ==================================================
 
 A stripe has 256 columns and any number of rows from 1 to 65,535. The block
-counts columns itself. The column counter restarts at 0 on a beat with
-``tuser[0]`` and after column 255. A beat accepted with no stripe open is
-taken as the first beat of a stripe, and sets ``FRAME_ERR`` if it lacks
-``tuser[0]``. A beat whose ``tlast`` differs from
-(column = 255), or a ``tuser[1]`` beat that is not at column 255, sets the
-sticky ``FRAME_ERR`` status bit and is otherwise processed as counted. The
+counts columns itself. A beat accepted with no stripe open is the first beat
+of a stripe (row 0, column 0), and the column counter restarts at 0 after
+column 255. A stripe ends with the beat at column 255 that carries
+``tuser[1]``.
+
+The block takes malformed framing as counted and records it in the sticky
+``FRAME_ERR`` status bit, which is set at the edge that accepts the beat:
+
+* a first beat of a stripe without ``tuser[0]``,
+* a ``tuser[0]`` beat while a stripe is open (taken as the next column),
+* a beat whose ``tlast`` differs from (column = 255),
+* a ``tuser[1]`` beat that is not at column 255 (the stripe goes on). The
 output uses the same framing, and its beat n carries pixel column n of the
 eight lanes.
 
@@ -358,7 +364,7 @@ clock only when all of the following hold:
 * neither reset is acting on the core logic (section 7),
 * the block is not draining the end of a stripe,
 * O after this clock is less than ``CREDIT_LIMIT`` (24),
-* this clock does not accept a beat with ``tuser[1]``.
+* this clock does not accept the last beat of a stripe.
 
 O is therefore at most 24, and once the output has been ready for the
 pipeline depth again, at most one beat waits in the output queue, so every
@@ -461,12 +467,15 @@ confidence-store contents are not cleared (a new stripe never reads them
 before writing). The register file keeps its values, and the shadows reload
 from it because the block is drained after reset. Counting the rising edges
 that sample ``rst_n`` high from 1, the top logic leaves reset at edge 3 and
-the tiles at edge 4, and the first beat can be accepted at edge 4. One clock
+the tiles at edge 4, and the first beat can be accepted at edge 4. On
+assertion the same distribution delay applies, so ``s_axis_tready`` and
+``m_axis_tvalid`` fall after the second edge that samples ``rst_n`` low,
+and a beat accepted at the first two such edges is lost with the rest. One clock
 of reset clears every valid bit, and the minimum of two clocks makes every
 assertion span a rising edge of ``s_axil_aclk``.
 
-``s_axil_aresetn`` alone returns the registers to their reset values and
-ends any AXI4-Lite transaction without a response. The core goes on. A
+``s_axil_aresetn`` alone returns ``CTRL``, ``THRESH`` and ``GAIN`` to their
+reset values and ends any AXI4-Lite transaction without a response. The core goes on. A
 stripe in progress keeps its frozen shadows, and the next stripe takes the
 reset values unless they are written again first.
 
@@ -529,7 +538,8 @@ column 32b+3 of every row, and 0 in block rows 0 to 2 or with
 
 The tile presents each corrected pixel for one clock with ``pix_valid``,
 in raster order and a fixed 14 clocks after the clock in which the column
-that completes its window is presented (15 to 17 for the tail pixels). All eight tiles receive the same
+that completes its window is presented, and 15 to 17 clocks after
+column 255 for the tail pixels. All eight tiles receive the same
 column timing, so their pixels leave together and the output stage takes
 the framing from lane 0. ``blk_valid`` pulses with ``blk_index`` and
 ``blk_conf`` in the clock that the block's last pixel is accumulated.
@@ -555,9 +565,12 @@ read as 0 and ignore writes. Every response is OKAY.
    0x014    ``STRIPES``       RO      0x0000_0000  Bits 15 to 0 stripes completed since ``rst_n``
    =======  ================  ======  ===========  ===============================================
 
-``BUSY`` is 1 while the block is not drained. Unused bits read as 0. The
-ordering rules for requests that meet on one register are in
-``doc/interface.rst``.
+``BUSY`` is 1 while the block is not drained. ``STRIPES`` counts at the edge
+that accepts a stripe's last output beat and wraps after 65,535. ``STATUS``
+and ``STRIPES`` live in the core domain and are cleared by ``rst_n`` only.
+Unused bits read as 0. The ordering rules for requests that meet on one
+register are in the interface datasheet (Souris-DMR ports and registers,
+section on requests that meet).
 
 10. Scan and clock gating
 =========================
