@@ -269,8 +269,14 @@ With H = P[7][3] + P[7][5], the filtered pixel is
 
    Q(o) = floor((4 H + E(o) + 4) / 8).
 
+Q is not limited. With D from -8,190 to 8,190 and H from 0 to 8,190, Q lies
+from -4,095 to 8,190 and Q - X from -8,190 to 8,190.
+
 On any field that repeats with period 2 in both directions (a flat colour
 field), every D of one phase is equal, so Q equals the raw pixel exactly.
+Note that the confidence itself does respond to a coloured flat field (the
+Bayer carriers leak into the bins next to them), so such a field can get a
+weight above 0 while its output stays equal to its input.
 
 4.9 Weight and blend
 --------------------
