@@ -1,0 +1,66 @@
+# ===========================================================================
+# place.tcl : tile placement, scan stitching and timing at SS
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/common/outline.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/report.tcl
+
+set build $::env(BUILD_DIR)
+set_thread_count $::env(PNR_THREADS)
+
+read_timing_libraries slow
+read_db $build/2_scan.odb
+read_sdc $::env(SDC)
+set_layer_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+# The enable gets its own tree once the chains are stitched
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density 0.78
+unset_dont_touch [get_nets scan_en]
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+scan_stitch 8 scan_in scan_out $build/scan_chains.txt
+buffer_tree scan_en BUFx4_ASAP7_75t_R 24
+
+# ---------------------------------------------------------------------------
+# Repair and legalisation
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+write_db $build/3_place.odb
+write_def $build/placed.def
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set netlist_area [[odb::dbDoubleProperty_find $block netlist_cell_area] getValue]
+puts [format "utilization: netlist cells %.1f um2 over the core %.1f um2, %.1f%%" \
+        $netlist_area $core_area [expr {100 * $netlist_area / $core_area}]]
+report_cell_mix $block $core_area
+report_slack $build/place_paths.rpt
+
+global_route -allow_congestion -verbose -congestion_report_file $build/place_congestion.rpt

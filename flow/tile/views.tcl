@@ -1,0 +1,71 @@
+# ===========================================================================
+# views.tcl : tile abstract and timing view for one corner
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+
+set build  $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set views  $build/views
+file mkdir $views
+set_thread_count $::env(PNR_THREADS)
+
+read_timing_libraries $corner
+read_db $build/$::env(VIEW_STAGE).odb
+
+# The view must not count the tile's own input drivers into its arcs, since
+# the top drives these pins itself, so the constraints are read without
+# set_driving_cell.
+set source [open $::env(SDC)]
+set text [string map {"\\\n" " "} [read $source]]
+close $source
+set copy [open $views/dmr_tile_views.sdc w]
+foreach line [split $text \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $copy $line
+  }
+}
+close $copy
+
+read_sdc $views/dmr_tile_views.sdc
+set_layer_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name dmr_tile_$corner $views/dmr_tile_$corner.lib
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+
+# Until the tile is routed its wires are unknown, so the abstract closes M1
+# to M5 over the whole tile, but for a strip along the pins, and M6 above the
+# band. The band itself stays open to the top.
+if {$corner eq "slow"} {
+  write_abstract_lef $views/dmr_tile_written.lef
+
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set band_top [[odb::dbDoubleProperty_find $block band_top] getValue]
+  set pin_strip 0.15
+
+  set obstructions "  OBS\n"
+  foreach layer {M1 M2 M3 M4} {
+    append obstructions [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;\n" $layer $width $height]
+  }
+  append obstructions [format "    LAYER M5 ;\n      RECT 0 %.3f %.3f %.3f ;\n" $pin_strip $width $height]
+  append obstructions [format "    LAYER M6 ;\n      RECT 0 %.3f %.3f %.3f ;\n" $band_top $width $height]
+  append obstructions "  END\n"
+
+  set source [open $views/dmr_tile_written.lef]
+  set text [read $source]
+  close $source
+  if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
+    error "views: no OBS section in the written abstract"
+  }
+  set target [open $views/dmr_tile.lef w]
+  puts -nonewline $target $text
+  close $target
+  file delete $views/dmr_tile_written.lef
+}
