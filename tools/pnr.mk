@@ -1,0 +1,117 @@
+# ===========================================================================
+# pnr.mk : laypnr floorplan and placement of the tile and the top
+# ===========================================================================
+
+LAYPNR      ?= laypnr
+OPENROAD    ?= openroad
+PNR_THREADS ?= 8
+PNR_CPUS    ?= 0-7
+
+# Every run is held to its own cores, with the thread count to match
+PNR_RUN = taskset -c $(PNR_CPUS) $(LAYPNR) -exit
+
+TILE_LAYOUT = $(BUILD)/dmr_tile/layout
+TOP_LAYOUT  = $(BUILD)/souris_dmr/layout
+TILE_VIEWS  = $(TILE_LAYOUT)/views
+
+TILE_NETLIST ?= $(BUILD)/dmr_tile/synth/synth.v
+TOP_NETLIST  ?= $(BUILD)/souris_dmr/synth/synth.v
+TILE_SDC     ?= constraints/dmr_tile.func.sdc
+TOP_SDC      ?= constraints/souris_dmr.func.sdc
+
+# The stage whose database gives the tile's abstract and timing views
+TILE_VIEW_STAGE ?= 3_place
+
+HELP_TARGETS      += floorplan-tile place-tile views-tile floorplan-top place-top
+HELP_floorplan-tile = tile outline, band, grid, pins and scan flops
+HELP_place-tile     = tile placement, scan chains and timing at SS
+HELP_views-tile     = tile abstract and timing views for the top
+HELP_floorplan-top  = die, tiles, SRAM spine, grid, pins and scan flops
+HELP_place-top      = top placement, scan chains and timing at SS
+
+COMMON_FLOW = flow/common/libraries.tcl flow/common/outline.tcl flow/common/scan.tcl \
+              flow/common/report.tcl tools/pnr.mk
+
+# pnr_stage(LOG, SCRIPT, VARIABLES): one laypnr session, its log kept
+define pnr_stage
+	@mkdir -p $(@D)
+	@echo "laypnr $(2)"
+	@$(3) BUILD_DIR=$(abspath $(@D)) PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) $(2) > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }
+endef
+
+# picture(DEF, IMAGE, LEFS): layout picture drawn by OpenROAD from a DEF
+define picture
+	@QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(abspath $(2)) BLOCK_LEFS="$(3)" RESOLUTION=0.08 \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit flow/common/picture.tcl > $(2:.png=.log) 2>&1 \
+	  || { tail -20 $(2:.png=.log); exit 1; }
+	@echo "picture $(2)"
+endef
+
+# ---------------------------------------------------------------------------
+# Tile
+# ---------------------------------------------------------------------------
+
+TILE_VARIABLES = NETLIST=$(abspath $(TILE_NETLIST)) SDC=$(abspath $(TILE_SDC)) \
+                 TOP_NETLIST=$(abspath $(TOP_NETLIST))
+
+$(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(wildcard $(TOP_NETLIST)) \
+                                flow/tile/floorplan.tcl flow/tile/pdn.tcl $(COMMON_FLOW)
+	$(call pnr_stage,1_floorplan,flow/tile/floorplan.tcl,$(TILE_VARIABLES))
+	@grep -E '^(outline|band|pdn):' $(@D)/1_floorplan.log
+
+$(TILE_LAYOUT)/2_scan.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/tile/scan_swap.tcl
+	$(call pnr_stage,2_scan,flow/tile/scan_swap.tcl,$(TILE_VARIABLES))
+	@grep -E '^scan:' $(@D)/2_scan.log
+
+$(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl
+	$(call pnr_stage,3_place,flow/tile/place.tcl,$(TILE_VARIABLES))
+	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
+
+$(BUILD)/dmr_tile/layout.png: $(TILE_LAYOUT)/3_place.odb flow/common/picture.tcl
+	$(call picture,$(TILE_LAYOUT)/placed.def,$@,)
+
+TILE_VIEW_FILES = $(TILE_VIEWS)/dmr_tile.lef \
+                  $(foreach corner,slow typical fast,$(TILE_VIEWS)/dmr_tile_$(corner).lib)
+
+# One session a corner, so that no view takes another corner's delays
+$(TILE_VIEW_FILES) &: $(TILE_LAYOUT)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl
+	@for corner in slow typical fast; do \
+	  echo "laypnr flow/tile/views.tcl ($$corner)"; \
+	  CORNER=$$corner VIEW_STAGE=$(TILE_VIEW_STAGE) SDC=$(abspath $(TILE_SDC)) \
+	  BUILD_DIR=$(abspath $(TILE_LAYOUT)) PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_RUN) flow/tile/views.tcl > $(TILE_LAYOUT)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(TILE_LAYOUT)/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: floorplan-tile place-tile views-tile
+floorplan-tile: $(TILE_LAYOUT)/2_scan.odb
+place-tile: $(TILE_LAYOUT)/3_place.odb $(BUILD)/dmr_tile/layout.png
+views-tile: $(TILE_VIEW_FILES)
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+TOP_VARIABLES = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+                TILE_VIEWS=$(abspath $(TILE_VIEWS))
+
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) \
+                               flow/top/floorplan.tcl flow/top/pdn.tcl $(COMMON_FLOW)
+	$(call pnr_stage,1_floorplan,flow/top/floorplan.tcl,$(TOP_VARIABLES))
+	@grep -E '^(outline|spine|pdn):' $(@D)/1_floorplan.log
+
+$(TOP_LAYOUT)/2_scan.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/scan_swap.tcl
+	$(call pnr_stage,2_scan,flow/top/scan_swap.tcl,$(TOP_VARIABLES))
+	@grep -E '^scan:' $(@D)/2_scan.log
+
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl
+	$(call pnr_stage,3_place,flow/top/place.tcl,$(TOP_VARIABLES))
+	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
+
+$(BUILD)/souris_dmr/layout.png: $(TOP_LAYOUT)/3_place.odb flow/common/picture.tcl
+	$(call picture,$(TOP_LAYOUT)/placed.def,$@,$(abspath $(TILE_VIEWS)/dmr_tile.lef))
+
+.PHONY: floorplan-top place-top
+floorplan-top: $(TOP_LAYOUT)/2_scan.odb
+place-top: $(TOP_LAYOUT)/3_place.odb $(BUILD)/souris_dmr/layout.png
