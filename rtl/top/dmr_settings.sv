@@ -1,0 +1,47 @@
+// ===========================================================================
+// dmr_settings.sv : core-domain shadows, stripe count and status
+// ===========================================================================
+
+module dmr_settings (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        drained,
+  input  logic        stripe_done,
+
+  input  logic        register_enable,
+  input  logic        register_block_enable,
+  input  logic [7:0]  register_thresh,
+  input  logic [7:0]  register_gain,
+
+  output logic        ctl_enable,
+  output logic        ctl_block_enable,
+  output logic [7:0]  ctl_thresh,
+  output logic [7:0]  ctl_gain,
+
+  output logic        busy,
+  output logic [15:0] stripes
+);
+
+  // Shadows follow the registers while drained and freeze with the first beat of a stripe
+  always_ff @(posedge clk) begin
+    if (drained) begin
+      ctl_enable       <= register_enable;
+      ctl_block_enable <= register_block_enable;
+      ctl_thresh       <= register_thresh;
+      ctl_gain         <= register_gain;
+    end
+  end
+
+  // Stripe count
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stripes <= '0;
+    end else if (stripe_done) begin
+      stripes <= stripes + 16'd1;
+    end
+  end
+
+  assign busy = !drained;
+
+endmodule

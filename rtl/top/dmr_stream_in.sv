@@ -1,0 +1,163 @@
+// ===========================================================================
+// dmr_stream_in.sv : input register, stripe position and credit count
+// ===========================================================================
+
+module dmr_stream_in
+  import dmr_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       reset_early_n,
+
+  input  logic [127:0]               s_axis_tdata,
+  input  logic                       s_axis_tvalid,
+  output logic                       s_axis_tready,
+  input  logic                       s_axis_tlast,
+  input  logic [1:0]                 s_axis_tuser,
+
+  input  logic                       out_accept,
+  input  logic                       status_clear,
+
+  output logic                       s0_valid,
+  output logic [LANES*PIX_BITS-1:0]  s0_pixels,
+  output logic [7:0]                 s0_column,
+  output logic [15:0]                s0_row,
+  output logic [WIN_ROWS-1:0]        s0_write_bank,
+  output logic                       s0_row_early,
+  output logic                       s0_row0,
+  output logic                       s0_brow_last,
+  output logic                       s0_first,
+  output logic                       s0_stripe_last,
+
+  output logic                       drained,
+  output logic                       stripe_done,
+  output logic                       frame_error
+);
+
+  localparam int COUNT_BITS = $clog2(CREDIT_LIMIT + 1);
+
+  logic                   stripe_open;
+  logic [7:0]             column;
+  logic [15:0]            row;
+  logic [COUNT_BITS-1:0]  outstanding;
+  logic                   frame_error_event;
+  logic                   status_clear_seen;
+  logic                   status_clear_now;
+
+  logic                   in_accept;
+  logic                   first_beat;
+  logic                   column_last;
+  logic                   stripe_last;
+  logic                   framing_error;
+  logic [7:0]             beat_column;
+  logic [15:0]            beat_row;
+  logic [WIN_ROWS-1:0]    row_bank;
+
+  logic                   stripe_open_next;
+  logic [COUNT_BITS-1:0]  outstanding_next;
+  logic                   draining_next;
+  logic                   ready_next;
+
+  // Position of the accepted beat, from the count alone
+  assign in_accept   = s_axis_tvalid && s_axis_tready;
+  assign first_beat  = !stripe_open;
+  assign column_last = stripe_open && column == 8'(COLUMNS - 1);
+  assign stripe_last = s_axis_tuser[1] && column_last;
+  assign beat_column = first_beat ? 8'd0 : column;
+  assign beat_row    = first_beat ? 16'd0 : row;
+
+  always_comb begin
+    row_bank = '0;
+    row_bank[row[2:0]] = 1'b1;
+  end
+
+  // Framing checks
+  assign framing_error = (s_axis_tuser[0] == stripe_open)
+                      || (s_axis_tlast != column_last)
+                      || (s_axis_tuser[1] && !column_last);
+
+  // Stripe position
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stripe_open <= 1'b0;
+    end else if (in_accept) begin
+      stripe_open <= !stripe_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      column <= beat_column + 8'd1;
+      row    <= beat_row + 16'(column_last);
+    end
+  end
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= in_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        s0_pixels[lane*PIX_BITS +: PIX_BITS] <= s_axis_tdata[lane*16 +: PIX_BITS];
+      end
+      s0_column      <= beat_column;
+      s0_row         <= beat_row;
+      s0_write_bank  <= first_beat ? WIN_ROWS'(1) : row_bank;
+      s0_row_early   <= first_beat || row < 16'(WIN_ROWS - 1);
+      s0_row0        <= first_beat || row == 16'd0;
+      s0_brow_last   <= !first_beat && row[4:0] == 5'(BLOCK_SIZE - 1);
+      s0_first       <= first_beat;
+      s0_stripe_last <= stripe_last;
+    end
+  end
+
+  // Outstanding beats and drain
+  assign stripe_open_next = in_accept ? !stripe_last : stripe_open;
+  assign outstanding_next = outstanding + COUNT_BITS'(in_accept) - COUNT_BITS'(out_accept);
+  assign draining_next    = !stripe_open_next && outstanding_next != '0;
+  assign ready_next       = reset_early_n && !draining_next && outstanding_next < COUNT_BITS'(CREDIT_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding   <= '0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      outstanding   <= outstanding_next;
+      s_axis_tready <= ready_next;
+    end
+  end
+
+  assign drained     = !stripe_open && outstanding == '0;
+  assign stripe_done = !stripe_open && outstanding == COUNT_BITS'(1) && out_accept;
+
+  // Frame error, set at the edge that accepts the beat
+  //
+  // A clear written at register edge T arrives as a request held for one
+  // register cycle and is applied once, at the core edge after T. A beat
+  // accepted at T itself then still wins, as it would at T, and register
+  // reads, which sample only at register edges, cannot see the difference.
+  assign status_clear_now = status_clear && !status_clear_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      status_clear_seen <= 1'b0;
+      frame_error_event <= 1'b0;
+      frame_error       <= 1'b0;
+    end else begin
+      status_clear_seen <= status_clear;
+      frame_error_event <= in_accept && framing_error;
+      if (in_accept && framing_error) begin
+        frame_error <= 1'b1;
+      end else if (status_clear_now && !frame_error_event) begin
+        frame_error <= 1'b0;
+      end
+    end
+  end
+
+endmodule
