@@ -332,6 +332,7 @@ module souris_dmr_tb;
   int          cover_drain_exact = 0;
   int          cover_lost_axil   = 0;
   int          cover_flat_lanes  = 0;
+  int          cover_bound       = 0;
 
   // Forced output stall
   longint      stall_at          = -1;
@@ -400,6 +401,8 @@ module souris_dmr_tb;
     bit           a_reset;
     bit           a_held;
     settings_t    settings_before;
+    logic [31:0]  merged;
+    int           offset;
     logic [130:0] out_beat;
     expected_t    entry;
     stripe_run_t  run;
@@ -519,19 +522,21 @@ module souris_dmr_tb;
 
         // Write completes at the edge that accepts the later of AW and W
         if (aw_held && w_held) begin
+          merged = merge(read_register(aw_address), w_data, w_strobe);
           if (ar_accept && s_axil_araddr[11:2] == aw_address[11:2])
             cover_read_write++;
           case (aw_address[11:2])
-            10'h001: registers.ctrl   = merge({30'b0, registers.ctrl}, w_data, w_strobe) & 32'h3;
-            10'h002: registers.thresh = merge({24'b0, registers.thresh}, w_data, w_strobe) & 32'hFF;
-            10'h003: registers.gain   = merge({24'b0, registers.gain}, w_data, w_strobe) & 32'hFF;
+            10'h001: registers.ctrl   = merged[1:0];
+            10'h002: registers.thresh = merged[7:0];
+            10'h003: registers.gain   = merged[7:0];
             10'h004: status_clear     = w_strobe[0] && w_data[1];
             default: ;
           endcase
           if (aw_address[11:2] inside {10'h001, 10'h002, 10'h003}) begin
             settings_write = edge_number;
-            if (edge_number - runs_last_start() inside {[1:2]} && runs.size() > 0)
-              cover_cut[edge_number - runs_last_start()]++;
+            offset = int'(edge_number - runs_last_start());
+            if (offset >= 1 && offset <= 2)
+              cover_cut[offset]++;
           end
           if (trace_axil)
             $display("edge %0d write %h data %h strobe %b", edge_number, aw_address, w_data, w_strobe);
@@ -602,6 +607,7 @@ module souris_dmr_tb;
                                entry.column <= 252 ? 20 : entry.column - 232));
             end else if (ready_since <= accept_edges[entry.number + window_end]
                          || edge_number - ready_since >= PIPELINE_DEPTH) begin
+              cover_bound++;
               if (latency > LATENCY_LIMIT)
                 fail($sformatf("column %0d latency %0d with the output ready since edge %0d", entry.column,
                                latency, ready_since));
@@ -638,8 +644,9 @@ module souris_dmr_tb;
           run.beats      = 0;
           run.changed    = 0;
           runs.push_back(run);
-          if (edge_number - settings_write inside {[0:2]})
-            cover_cut[settings_write - edge_number]++;
+          offset = int'(settings_write - edge_number);
+          if (offset >= -2 && offset <= 0)
+            cover_cut[offset]++;
           if (edge_number == core_release + 3)
             cover_core_first++;
           if (edge_number == last_close + 24)
@@ -974,17 +981,17 @@ module souris_dmr_tb;
 
   // Workload at the full rate, for the figures and the activity
   task automatic run_workload();
-    int          c;
+    int          workload;
     stripe_run_t run;
     longint      span;
     int          samples;
 
-    c = load_case("workload");
+    workload = load_case("workload");
     edge_limit = 75000;
     start_up();
-    write_settings(cases[c].settings[0]);
+    write_settings(cases[workload].settings[0]);
     fork
-      send_stripe(c, 0, cases[c].rows[0]);
+      send_stripe(workload, 0, cases[workload].rows[0]);
       begin
         while (!(beats_sent > 3000))
           @(posedge clk);
@@ -1001,61 +1008,64 @@ module souris_dmr_tb;
     samples = int'(longint'(LANES) * run.beats * 1000 / span);
     $display("FIGURE samples_per_kclk %0d", samples);
     $display("FIGURE latency_cycles %0d", latency_worst);
-    check(run.beats == cases[c].inputs.size(), "workload stripe incomplete");
+    check(run.beats == cases[workload].inputs.size(), "workload stripe incomplete");
     check(samples >= SAMPLES_GOAL, $sformatf("%0d samples per 1,000 clocks, goal %0d", samples, SAMPLES_GOAL));
     check(latency_worst <= LATENCY_LIMIT, $sformatf("worst latency %0d", latency_worst));
   endtask
 
   // Output stalls anywhere and at stripe ends, input held valid
   task automatic run_stalls();
-    int t;
-    int s;
+    int timing;
+    int shapes;
 
-    t = load_case("timing");
-    s = load_case("shapes");
+    timing = load_case("timing");
+    shapes = load_case("shapes");
     edge_limit = 40000;
     exact_latency = 1'b0;
     start_up();
-    write_settings(cases[t].settings[0]);
+    write_settings(cases[timing].settings[0]);
     stall_chance  = 8;
     stall_at_ends = 1'b1;
     fork
-      send_stripe(t, 0, cases[t].rows[0], 1'b1);
+      send_stripe(timing, 0, cases[timing].rows[0], 1'b1);
       begin
         while (!(runs.size() == 1))
           @(posedge clk);
-        write_settings(cases[s].settings[1]);
+        write_settings(cases[shapes].settings[1]);
       end
     join
     fork
-      send_stripe(s, 1, cases[s].rows[1], 1'b1);
+      send_stripe(shapes, 1, cases[shapes].rows[1], 1'b1);
       begin
         while (!(runs.size() == 2))
           @(posedge clk);
-        write_settings(cases[s].settings[2]);
+        write_settings(cases[shapes].settings[2]);
       end
     join
-    send_stripe(s, 2, 12);
+    send_stripe(shapes, 2, 12);
     wait_drained();
     stall_chance  = 0;
     stall_at_ends = 1'b0;
     read(ADDR_STRIPES);
+    check(latency_worst > LATENCY_LIMIT, "no stall delayed a pixel");
+    check(cover_bound > beats_accepted / 2, $sformatf("latency bound checked on %0d pixels only", cover_bound));
   endtask
 
   // Input gaps anywhere, after tlast and after a row's first beat
   task automatic run_bubbles();
-    int t;
+    int timing;
 
-    t = load_case("timing");
+    timing = load_case("timing");
     edge_limit = 40000;
     start_up();
-    write_settings(cases[t].settings[0]);
+    write_settings(cases[timing].settings[0]);
     gap_chance      = 60;
     gap_after_last  = 50;
     gap_after_first = 30;
     noise_high_bits = 1'b1;
-    send_stripe(t, 0, cases[t].rows[0]);
+    send_stripe(timing, 0, cases[timing].rows[0]);
     wait_drained();
+    check(runs[0].last_edge - runs[0].first_edge > longint'(runs[0].beats) * 11 / 10, "too few input gaps");
     gap_chance      = 0;
     gap_after_last  = 0;
     gap_after_first = 0;
@@ -1064,22 +1074,22 @@ module souris_dmr_tb;
 
   // Back-to-back stripes of 1, 4 and 33 rows, input held valid
   task automatic run_shapes();
-    int s;
+    int shapes;
     int count;
 
-    s = load_case("shapes");
-    count = cases[s].rows.size();
+    shapes = load_case("shapes");
+    count = cases[shapes].rows.size();
     edge_limit = 20000;
     start_up();
-    write_settings(cases[s].settings[0]);
+    write_settings(cases[shapes].settings[0]);
     for (int i = 0; i < count; i++)
       fork
-        send_stripe(s, i, cases[s].rows[i], i < count - 1);
+        send_stripe(shapes, i, cases[shapes].rows[i], i < count - 1);
         begin
           if (i < count - 1) begin
             while (!(runs.size() == i + 1))
               @(posedge clk);
-            write_settings(cases[s].settings[i + 1]);
+            write_settings(cases[shapes].settings[i + 1]);
           end
         end
       join
@@ -1091,14 +1101,14 @@ module souris_dmr_tb;
 
   // Flat fields and seams, settings written during each drain
   task automatic run_flat();
-    int f;
+    int flat;
 
-    f = load_case("flat");
+    flat = load_case("flat");
     edge_limit = 20000;
     start_up();
-    foreach (cases[f].rows[i]) begin
-      write_settings(cases[f].settings[i]);
-      send_stripe(f, i, cases[f].rows[i]);
+    foreach (cases[flat].rows[i]) begin
+      write_settings(cases[flat].settings[i]);
+      send_stripe(flat, i, cases[flat].rows[i]);
     end
     wait_drained();
     read(ADDR_STRIPES);
@@ -1107,22 +1117,22 @@ module souris_dmr_tb;
 
   // rst_n alone in mid-traffic, at both phases of s_axil_aclk and through a register write
   task automatic run_reset_core();
-    int     s;
+    int     shapes;
     int     passes;
     int     phase;
     int     offset;
     bit     in_drain;
     int     length;
     int     first_run;
-    longint x;
+    longint assert_edge;
     longint target;
 
-    s = load_case("shapes");
+    shapes = load_case("shapes");
     passes = 8;
     edge_limit = 30000;
-    check(cases[s].changed_pixels(2, 4) > 0, "the first rows of shapes stripe 2 do not tell the settings apart");
+    check(cases[shapes].changed_pixels(2, 4) > 0, "the first rows of shapes stripe 2 do not tell the settings apart");
     start_up();
-    write_settings(cases[s].settings[2]);
+    write_settings(cases[shapes].settings[2]);
     for (int i = 0; i < passes; i++) begin
       phase    = i % 2;
       offset   = (i / 2) % 4;
@@ -1132,9 +1142,9 @@ module souris_dmr_tb;
       fork
         begin
           if (in_drain)
-            send_stripe(s, 2, 4);
+            send_stripe(shapes, 2, 4);
           else
-            send_stripe(s, 2, cases[s].rows[2], 1'b1);
+            send_stripe(shapes, 2, cases[shapes].rows[2], 1'b1);
         end
         begin
           if (in_drain)
@@ -1143,17 +1153,17 @@ module souris_dmr_tb;
           else
             while (!(runs.size() > first_run && runs[first_run].beats > 200 + 37 * i))
               @(posedge clk);
-          x = edge_number + 4;
-          if (x % 2 != phase)
-            x++;
+          assert_edge = edge_number + 4;
+          if (assert_edge % 2 != phase)
+            assert_edge++;
           fork
             begin
-              wait_edge(x);
+              wait_edge(assert_edge);
               source_abort = !in_drain;
               pulse_core_reset(length);
               source_abort = 1'b0;
               fork
-                send_stripe(s, 2, 4);
+                send_stripe(shapes, 2, 4);
                 begin
                   if (edge_number % 2 == 0)
                     @(posedge s_axil_aclk);
@@ -1162,7 +1172,7 @@ module souris_dmr_tb;
               join
             end
             begin
-              target = x + 2 * offset + (phase == 0 ? 1 : 0);
+              target = assert_edge + 2 * offset + (phase == 0 ? 1 : 0);
               wait_edge(target - 3);
               write(ADDR_CTRL, i % 2 == 0 ? 32'h0 : 32'h1);
             end
@@ -1253,18 +1263,18 @@ module souris_dmr_tb;
 
   // s_axil_aresetn alone, in every cycle of a transfer, while a stripe runs
   task automatic run_reset_axil();
-    int t;
-    int s;
+    int timing;
+    int shapes;
     int passes;
 
-    t = load_case("timing");
-    s = load_case("shapes");
+    timing = load_case("timing");
+    shapes = load_case("shapes");
     passes = 8;
     edge_limit = 30000;
     start_up();
-    write_settings(cases[t].settings[0]);
+    write_settings(cases[timing].settings[0]);
     fork
-      send_stripe(t, 0, cases[t].rows[0]);
+      send_stripe(timing, 0, cases[timing].rows[0]);
       for (int i = 0; i < passes; i++) begin
         repeat ($urandom_range(500, 150)) @(posedge clk);
         @(posedge s_axil_aclk);
@@ -1279,28 +1289,28 @@ module souris_dmr_tb;
     write(ADDR_CTRL, 32'h0);
     @(posedge s_axil_aclk);
     pulse_axil_reset(1);
-    send_stripe(s, 2, 4, 1'b0, 1'b1);
+    send_stripe(shapes, 2, 4, 1'b0, 1'b1);
     wait_drained();
     check(runs[runs.size() - 1].settings == SETTINGS_RESET, "stripe after s_axil_aresetn without the reset values");
     check(runs[runs.size() - 1].changed > 0, "stripe after s_axil_aresetn left every pixel raw");
 
     // Written again first
-    write_settings(cases[s].settings[2]);
-    send_stripe(s, 2, 4);
+    write_settings(cases[shapes].settings[2]);
+    send_stripe(shapes, 2, 4);
     wait_drained();
     read_all();
   endtask
 
   // Both resets together, from a random start state
   task automatic run_reset_both();
-    int          s;
+    int          shapes;
     int          passes;
     int          phase;
     int          kind;
     logic [31:0] data;
     bit          done;
 
-    s = load_case("shapes");
+    shapes = load_case("shapes");
     passes = 6;
     edge_limit = 30000;
 
@@ -1311,7 +1321,7 @@ module souris_dmr_tb;
       begin
         wait_edge(2);
         drive.rst_n = 1'b1;
-        send_stripe(s, 0, 1);
+        send_stripe(shapes, 0, 1);
       end
       axil_read(ADDR_ID, 1'b0, data, done);
     join
@@ -1321,9 +1331,9 @@ module souris_dmr_tb;
     for (int i = 0; i < passes; i++) begin
       phase = i % 2;
       kind  = i / 2;
-      write_settings(cases[s].settings[2]);
+      write_settings(cases[shapes].settings[2]);
       fork
-        send_stripe(s, 2, cases[s].rows[2], 1'b1);
+        send_stripe(shapes, 2, cases[shapes].rows[2], 1'b1);
         begin
           while (!(runs.size() > 0 && runs[runs.size() - 1].beats > 150 + 61 * i && stripe_open))
             @(posedge clk);
@@ -1356,7 +1366,7 @@ module souris_dmr_tb;
                     @(posedge clk);
                   drive.rst_n = 1'b1;
                   source_abort = 1'b0;
-                  send_stripe(s, 0, 1);
+                  send_stripe(shapes, 0, 1);
                 end
                 axil_write(ADDR_CTRL, 32'h0, 4'hF, 0, 0, 1'b0, done);
               join
@@ -1366,8 +1376,8 @@ module souris_dmr_tb;
       join
       wait_drained();
       read_all();
-      write_settings(cases[s].settings[2]);
-      send_stripe(s, 2, 4);
+      write_settings(cases[shapes].settings[2]);
+      send_stripe(shapes, 2, 4);
       wait_drained();
     end
     check(cover_core_first == passes + 1, $sformatf("%0d of %0d fresh stripes accepted at release edge 4",
@@ -1376,18 +1386,18 @@ module souris_dmr_tb;
 
   // Register map, transfer orders, requests that meet and the settings cut-off
   task automatic run_axil();
-    int          s;
-    longint      a;
-    longint      w;
+    int          shapes;
+    longint      first_edge;
+    longint      write_edge;
     int          delta;
     int          j;
     logic [31:0] data;
     bit          done;
     logic [11:0] addresses[8];
 
-    s = load_case("shapes");
+    shapes = load_case("shapes");
     edge_limit = 30000;
-    check(cases[s].changed_pixels(2, 4) > 0, "the first rows of shapes stripe 2 do not tell the settings apart");
+    check(cases[shapes].changed_pixels(2, 4) > 0, "the first rows of shapes stripe 2 do not tell the settings apart");
     start_up();
 
     // Reset values and empty addresses
@@ -1456,26 +1466,26 @@ module souris_dmr_tb;
     end
     axil_wait_chance = 0;
 
-    // Settings cut-off at the edge that accepts a stripe's first beat
-    write_settings(cases[s].settings[2]);
+    // Settings cut-off at the edge that accepts first_edge stripe's first beat
+    write_settings(cases[shapes].settings[2]);
     for (delta = -2; delta <= 2; delta++) begin
       wait_drained();
-      a = edge_number + 10;
-      if ((a + delta) % 2 == 0)
-        a++;
-      w = a + delta;
+      first_edge = edge_number + 10;
+      if ((first_edge + delta) % 2 == 0)
+        first_edge++;
+      write_edge = first_edge + delta;
       fork
         begin
-          wait_edge(a - 1);
-          send_stripe(s, 2, 4);
+          wait_edge(first_edge - 1);
+          send_stripe(shapes, 2, 4);
         end
         begin
-          wait_edge(w - 3);
+          wait_edge(write_edge - 3);
           write(ADDR_CTRL, {31'b0, !registers.ctrl[0]});
         end
         begin
-          if (a % 2 == 1) begin
-            wait_edge(a - 3);
+          if (first_edge % 2 == 1) begin
+            wait_edge(first_edge - 3);
             read(ADDR_STATUS);
           end
         end
@@ -1484,51 +1494,52 @@ module souris_dmr_tb;
 
     // A write during the drain applies to the next stripe
     wait_drained();
-    send_stripe(s, 2, 4);
+    send_stripe(shapes, 2, 4);
     write(ADDR_CTRL, {31'b0, !registers.ctrl[0]});
-    send_stripe(s, 2, 4);
+    send_stripe(shapes, 2, 4);
     wait_drained();
 
-    // Malformed framing, and FRAME_ERR set at the edge of a clear
+    // Malformed framing, and FRAME_ERR set at the edge of first_edge clear
     inject[0]       = 3'b010;
     inject[100]     = 3'b001;
     inject[511]     = 3'b001;
     inject[300]     = 3'b100;
+    inject[400]     = 3'b010;
     fork
-      send_stripe(s, 2, 4);
+      send_stripe(shapes, 2, 4);
       begin
         while (!(runs.size() > 0 && stripe_open))
           @(posedge clk);
-        a = runs[runs.size() - 1].first_edge;
+        first_edge = runs[runs.size() - 1].first_edge;
         read(ADDR_STATUS);
         write(ADDR_STATUS, 32'h2);
         read(ADDR_STATUS);
 
         // Clear at the edge that sets
-        j = 600 + ((a + 600) % 2 == 0 ? 1 : 0);
+        j = 600 + ((first_edge + 600) % 2 == 0 ? 1 : 0);
         inject[j] = 3'b001;
-        wait_edge(a + j - 3);
+        wait_edge(first_edge + j - 3);
         write(ADDR_STATUS, 32'h2);
         read(ADDR_STATUS);
         write(ADDR_STATUS, 32'h2);
 
         // Clear one edge before the set, then one edge after
-        j = 700 + ((a + 700) % 2 == 0 ? 0 : 1);
+        j = 700 + ((first_edge + 700) % 2 == 0 ? 0 : 1);
         inject[j] = 3'b001;
-        wait_edge(a + j - 1 - 3);
+        wait_edge(first_edge + j - 1 - 3);
         write(ADDR_STATUS, 32'h2);
         read(ADDR_STATUS);
         write(ADDR_STATUS, 32'h2);
-        j = 800 + ((a + 800) % 2 == 0 ? 0 : 1);
+        j = 800 + ((first_edge + 800) % 2 == 0 ? 0 : 1);
         inject[j] = 3'b001;
-        wait_edge(a + j + 1 - 3);
+        wait_edge(first_edge + j + 1 - 3);
         write(ADDR_STATUS, 32'h2);
         read(ADDR_STATUS);
 
         // Read at the edge that sets
-        j = 900 + ((a + 900) % 2 == 0 ? 1 : 0);
+        j = 900 + ((first_edge + 900) % 2 == 0 ? 1 : 0);
         inject[j] = 3'b001;
-        wait_edge(a + j - 3);
+        wait_edge(first_edge + j - 3);
         read(ADDR_STATUS);
         read(ADDR_STATUS);
       end
@@ -1540,10 +1551,10 @@ module souris_dmr_tb;
     read_all();
 
     for (int d = -2; d <= 2; d++)
-      check(cover_cut[d] > 0, $sformatf("no stripe started with a settings write at edge offset %0d", d));
+      check(cover_cut[d] > 0, $sformatf("no stripe started with first_edge settings write at edge offset %0d", d));
     check(cover_read_write >= 6, $sformatf("%0d writes and reads of one register at one edge", cover_read_write));
-    check(cover_set_clear >= 1, "FRAME_ERR never set at the edge of a clear");
-    check(cover_busy_start >= 1, "STATUS never read at the edge that accepts a first beat");
+    check(cover_set_clear >= 1, "FRAME_ERR never set at the edge of first_edge clear");
+    check(cover_busy_start >= 1, "STATUS never read at the edge that accepts first_edge first beat");
   endtask
 
   // ===========================================================================
