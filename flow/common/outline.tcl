@@ -6,7 +6,11 @@
 set tile_utilization 0.68
 set top_utilization  0.62
 set channel          5.0
-set plan_spine       51.0
+
+# The spine holds the 42 um SRAMs in one row with a strip of rows of about
+# 4.5 um along each tile row for its transport registers, so it is never
+# lower than 51 um, whatever the top's utilization gives.
+set least_spine      51.0
 
 # Placement grid: sites of 0.054 and M5 tracks of 0.048 meet every 0.432 um,
 # and two rows of 0.27 keep the rails of both edges alike.
@@ -99,7 +103,7 @@ proc module_areas {name} {
 #   W   = 2 H = 2 (2 h + S + 2 c)    (2:1 die; the spine abuts both rows)
 # so S = 2 w - 2 h + c/2, solved for w by bisection.
 proc plan_outline {tile_cells spine_cells} {
-  global tile_utilization top_utilization channel
+  global tile_utilization top_utilization channel least_spine
   set tile_core [expr {$tile_cells / $tile_utilization}]
   set spine_area [expr {$spine_cells / $top_utilization}]
   set c $channel
@@ -116,12 +120,16 @@ proc plan_outline {tile_cells spine_cells} {
       set low $w
     }
   }
+  if {$spine < $least_spine} {
+    puts [format "outline: the top at %.0f%% needs a spine of %.1f um, below the least of %.1f um" \
+            [expr {100 * $top_utilization}] $spine $least_spine]
+    return [plan_outline_from_spine $tile_cells $least_spine]
+  }
   return [dict create width $w height $h spine $spine \
             die_width [expr {4 * $w + 5 * $c}] die_height [expr {2 * $h + $spine + 2 * $c}]]
 }
 
-# Before the top is synthesized the spine keeps the plan's height, and the
-# tile's sides differ by (2 S - c) / 4.
+# With the spine's height given, the tile's sides differ by (2 S - c) / 4
 proc plan_outline_from_spine {tile_cells spine} {
   global tile_utilization channel
   set tile_core [expr {$tile_cells / $tile_utilization}]

@@ -16,4 +16,9 @@ foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
 }
 read_def $::env(DEF)
 
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
+# Cells, macros and pins, with the grid and the band's blockage left out
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Blockages/Routing false} -display_option {Tracks/Pref false} \
+  -display_option {{Tracks/Non Pref} false} \
+  $::env(IMAGE)

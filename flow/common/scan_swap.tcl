@@ -1,5 +1,5 @@
 # ===========================================================================
-# scan_swap.tcl : tile flops to their scan twins
+# scan_swap.tcl : flops of a level to their scan twins
 # ===========================================================================
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]

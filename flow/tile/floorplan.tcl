@@ -25,8 +25,8 @@ set dbu   [$tech getDbUnitsPerMicron]
 
 # The tile's core is its cells over 0.68. Its sides are set by the 2:1 die of
 # four tiles and five channels in a row, each row on one side of the spine,
-# with the spine sized by the top's own cells and macros at 0.62. Before the
-# top is synthesized the spine keeps its planned 51 um.
+# with the spine sized by the top's own cells and macros at 0.62, or at its
+# least height of 51 um.
 lassign [block_areas $block] tile_cells
 odb::dbDoubleProperty_create $block netlist_cell_area $tile_cells
 if {[info exists ::env(TOP_NETLIST)] && [file exists $::env(TOP_NETLIST)]} {
@@ -34,8 +34,8 @@ if {[info exists ::env(TOP_NETLIST)] && [file exists $::env(TOP_NETLIST)]} {
   set plan [plan_outline $tile_cells [expr {$top_cells + $macro_cells}]]
   puts [format "outline: top cells %.1f um2, macros %.1f um2" $top_cells $macro_cells]
 } else {
-  set plan [plan_outline_from_spine $tile_cells $plan_spine]
-  puts "outline: no top netlist yet, spine kept at $plan_spine um"
+  set plan [plan_outline_from_spine $tile_cells $least_spine]
+  puts "outline: no top netlist yet, spine kept at $least_spine um"
 }
 
 set width  [snap [dict get $plan width] $grid_x]

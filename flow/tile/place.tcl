@@ -42,6 +42,7 @@ buffer_tree scan_en BUFx4_ASAP7_75t_R 24
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement

@@ -1,0 +1,326 @@
+# ===========================================================================
+# floorplan.tcl : die, tiles, SRAM spine, unit fences and pins
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/common/outline.tcl
+
+set build $::env(BUILD_DIR)
+set views $::env(TILE_VIEWS)
+set_thread_count $::env(PNR_THREADS)
+
+read_technology
+read_lef $views/dmr_tile.lef
+read_timing_libraries slow
+read_liberty $views/dmr_tile_slow.lib
+read_verilog $::env(NETLIST)
+link_design souris_dmr
+read_sdc $::env(SDC)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set tile [$db findMaster dmr_tile]
+set tile_width  [expr {[$tile getWidth] / double($dbu)}]
+set tile_height [expr {[$tile getHeight] / double($dbu)}]
+
+set top_cells 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$master eq $tile} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + [master_area $master]}]
+  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    set top_cells [expr {$top_cells + [master_area $master]}]
+  }
+}
+odb::dbDoubleProperty_create $block netlist_cell_area $top_cells
+odb::dbDoubleProperty_create $block sram_area $sram_area
+
+# Four tiles and five channels of about 5 um make the width. It is rounded up
+# to 2.16 um, where sites (0.054), M5 tracks (0.048) and, for the half
+# height, rows (0.27) all meet, and the channels take up the rest.
+set die_width  [expr {ceil((4 * $tile_width + 5 * $channel) / 2.16) * 2.16}]
+set die_height [expr {$die_width / 2}]
+set channel_x  [expr {($die_width - 4 * $tile_width) / 5}]
+
+# Lower tile row, spine and upper tile row from the south edge up; the
+# spine takes what the two rows and their edge channels leave.
+set channel_y    [snap $channel 0.27]
+set spine_bottom [expr {$channel_y + $tile_height}]
+set spine_height [expr {floor(($die_height - 2 * $tile_height - 2 * $channel_y) / 0.27) * 0.27}]
+set spine_top    [expr {$spine_bottom + $spine_height}]
+set channel_top  [expr {$die_height - $spine_top - $tile_height}]
+
+set spine_area [expr {$die_width * $spine_height}]
+puts [format "outline: die %.3f x %.3f um (%.1f um2), tile %.3f x %.3f um, channels %.2f um across, %.2f and %.2f um at the edges" \
+        $die_width $die_height [expr {$die_width * $die_height}] $tile_width $tile_height \
+        $channel_x $channel_y $channel_top]
+puts [format "spine: %.2f to %.2f um (%.2f um), top cells %.1f um2 and SRAMs %.1f um2 over %.1f um2, %.1f%%" \
+        $spine_bottom $spine_top $spine_height $top_cells $sram_area $spine_area \
+        [expr {100 * ($top_cells + $sram_area) / $spine_area}]]
+odb::dbDoubleProperty_create $block spine_bottom $spine_bottom
+odb::dbDoubleProperty_create $block spine_top $spine_top
+
+# The core is the whole die, so that the upper grid layers cross the tiles,
+# but only the spine keeps its rows: all top cells are placed there.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [microns $spine_bottom] || [$box yMax] > [microns $spine_top]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Tiles
+# ---------------------------------------------------------------------------
+
+# Column j holds u_tile_j above the spine and u_tile_(j+4) below it. The
+# lower row is mirrored about the x axis so that its pins face the spine.
+for {set column 0} {$column < 4} {incr column} {
+  set x [snap [expr {$channel_x + $column * ($tile_width + $channel_x)}] 0.048]
+  set column_left($column)  $x
+  set column_right($column) [expr {$x + $tile_width}]
+  place_macro -macro_name u_tile_$column -location [list $x $spine_top] -orientation R0 -exact
+  place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $channel_y] -orientation MX -exact
+}
+
+# ---------------------------------------------------------------------------
+# SRAM spine
+# ---------------------------------------------------------------------------
+
+# Every SRAM has its pins on its west edge. Bank n is its fakeram_256x64
+# turned MY, a slice of 8 um for its registers, and its fakeram7_256x32 at
+# R0, so that both pin edges face the slice.
+set slice_width 8.0
+set ram_low  [$db findMaster fakeram_256x64]
+set ram_high [$db findMaster fakeram7_256x32]
+set regfile  [$db findMaster fakeregfile_128x64]
+set low_width  [expr {[$ram_low getWidth] / double($dbu)}]
+set high_width [expr {[$ram_high getWidth] / double($dbu)}]
+set ram_height [expr {[$ram_low getHeight] / double($dbu)}]
+set regfile_width  [expr {[$regfile getWidth] / double($dbu)}]
+set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
+set bank_pitch [snap [expr {$low_width + $slice_width + $high_width}] 0.432]
+set ram_bottom [snap [expr {$spine_bottom + ($spine_height - $ram_height) / 2}] 2.16]
+
+# Every feeder takes its lane from all eight banks and every tile column
+# has one, so the bank row is centred on the die: the farthest bank is then
+# as far from column 0 as from column 3. The stream input stays west of the
+# row, and the confidence store, register file and output stage east of it.
+set west_end [snap [expr {($die_width - 8 * $bank_pitch) / 2}] 0.432]
+set bank_row_end [expr {$west_end + 8 * $bank_pitch}]
+puts [format "spine: west end %.2f um, banks %.2f to %.2f um, east end %.2f um" \
+        $west_end $west_end $bank_row_end [expr {$die_width - $bank_row_end}]]
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$master ne $ram_low && $master ne $ram_high} {
+    continue
+  }
+  if {![regexp {^u_bank_([0-7])[./\\]} [$inst getName] whole bank]} {
+    error "floorplan: SRAM [$inst getName] belongs to no bank"
+  }
+  set x [expr {$west_end + $bank * $bank_pitch}]
+  if {$master eq $ram_low} {
+    place_macro -macro_name [$inst getName] -location [list $x $ram_bottom] -orientation MY
+    set slice_left($bank) [expr {$x + $low_width}]
+  } else {
+    set x [snap [expr {$x + $bank_pitch - $high_width}] 0.054]
+    place_macro -macro_name [$inst getName] -location [list $x $ram_bottom] -orientation R0
+    set slice_right($bank) $x
+  }
+}
+
+# The two-port macro stands at the east edge, its pins facing west to the
+# logic of the east end.
+set regfile_x [snap [expr {$die_width - $regfile_width - 1.0}] 0.054]
+set regfile_y [snap [expr {$spine_bottom + ($spine_height - $regfile_height) / 2}] 2.16]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $regfile} {
+    place_macro -macro_name [$inst getName] -location [list $regfile_x $regfile_y] -orientation R0
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Fences
+# ---------------------------------------------------------------------------
+
+# A fence is closed to every cell outside it, buffers and clock tree
+# included, so fences hold only what must stand in one place: each bank's
+# registers in its slice, and each tile's transport registers in the strip
+# of rows beside that tile's pins. The rotation of the feeders is left to
+# timing-driven placement between the banks and those registers.
+proc make_fence {name boxes insts} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {microns $value}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "spine: fence %s holds %d cells" $name [llength $insts]]
+}
+
+# Bank slices. A flat netlist names only the registers after their unit,
+# so a gate joins the bank whose registers are its only named neighbours.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [regexp {^u_bank_([0-7])[./\\]} [$inst getName] whole bank]} {
+    set member($inst) $bank
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[info exists member($inst)] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set banks {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[info exists member($neighbour)] && $member($neighbour) ni $banks} {
+          lappend banks $member($neighbour)
+        }
+      }
+    }
+    if {[llength $banks] == 1} {
+      lappend joined $inst [lindex $banks 0]
+    }
+  }
+  foreach {inst bank} $joined {
+    set member($inst) $bank
+  }
+}
+
+set halo 1.08
+set ram_top [expr {$ram_bottom + $ram_height}]
+for {set bank 0} {$bank < 8} {incr bank} {
+  set insts {}
+  foreach inst [array names member] {
+    if {$member($inst) == $bank} {
+      lappend insts $inst
+    }
+  }
+  make_fence bank_$bank [list [list [expr {$slice_left($bank) + $halo}] $ram_bottom \
+                                    [expr {$slice_right($bank) - $halo}] $ram_top]] $insts
+}
+
+# Transport registers: a register whose output reaches the pins of exactly
+# one tile, directly or through one inverter or buffer.
+proc tile_loads {net depth} {
+  set tiles {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "dmr_tile"} {
+      lappend tiles [$inst getName] [$iterm getBBox]
+    } elseif {$depth > 0 && [[$inst getMaster] getName] ne "dmr_tile"} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+        lappend tiles {*}[tile_loads [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $tiles
+}
+
+foreach inst [$block getInsts] {
+  if {![string match "DFF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [tile_loads [$output getNet] 1]
+  set tiles [lsort -unique [lmap {name box} $loads {set name}]]
+  if {[llength $tiles] != 1} {
+    continue
+  }
+  lappend transport($tiles) $inst
+  foreach {name box} $loads {
+    lappend transport_x($tiles) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+
+# Each fence spans its tile's transport pins and the strip of rows between
+# the SRAMs and that tile.
+for {set tile_index 0} {$tile_index < 8} {incr tile_index} {
+  set name u_tile_$tile_index
+  if {![info exists transport($name)]} {
+    continue
+  }
+  set xs [lsort -real $transport_x($name)]
+  set left  [expr {max([lindex $xs 0] - 2.0, 0)}]
+  set right [expr {min([lindex $xs end] + 2.0, $die_width)}]
+  if {$tile_index < 4} {
+    set box [list $left [expr {$ram_top + $halo}] $right $spine_top]
+  } else {
+    set box [list $left $spine_bottom $right [expr {$ram_bottom - $halo}]]
+  }
+  make_fence transport_$tile_index [list $box] $transport($name)
+}
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y 0.54
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+source $flow_dir/top/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Stream input on the west edge and output on the east edge, both within the
+# spine. AXI4-Lite, scan, clock and reset come from the south and reach the
+# spine over the lower tiles on M7, the clock at the centre.
+set centre [expr {$die_width / 2}]
+set stream_region [format "%.3f-%.3f" [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
+set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:$stream_region
+set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:$stream_region
+set_io_pin_constraint -pin_names [get_ports {scan_en scan_in* scan_out*}] \
+  -region [format "bottom:%.3f-%.3f" $channel_x [expr {$centre - 5}]]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$centre - 1}] [expr {$centre + 1}]]
+set_io_pin_constraint -pin_names [get_ports s_axil_*] \
+  -region [format "bottom:%.3f-%.3f" [expr {$centre + 5}] [expr {$die_width - $channel_x}]]
+
+place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks \
+  -exclude top:*
+
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

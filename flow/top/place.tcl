@@ -1,0 +1,76 @@
+# ===========================================================================
+# place.tcl : top placement, scan stitching and timing at SS
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/common/outline.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/report.tcl
+
+set build $::env(BUILD_DIR)
+set views $::env(TILE_VIEWS)
+set_thread_count $::env(PNR_THREADS)
+
+read_timing_libraries slow
+read_liberty $views/dmr_tile_slow.lib
+read_db $build/2_scan.odb
+read_sdc $::env(SDC)
+set_layer_parasitics
+set_dont_use $dont_use_cells
+
+# The SRAM views are typical only, so their delays carry 10% more at SS
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {fakeram* fakeregfile*}]
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density 0.7
+unset_dont_touch [get_nets scan_en]
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 3 are the top's own; the tiles' chains reach their pins
+# through the netlist.
+scan_stitch 4 scan_in scan_out $build/scan_chains.txt
+buffer_tree scan_en BUFx4_ASAP7_75t_R 24
+
+# ---------------------------------------------------------------------------
+# Repair and legalisation
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+write_db $build/3_place.odb
+write_def $build/placed.def
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set spine_bottom [[odb::dbDoubleProperty_find $block spine_bottom] getValue]
+set spine_top    [[odb::dbDoubleProperty_find $block spine_top] getValue]
+set spine_area [expr {[$die dx] / double($dbu) * ($spine_top - $spine_bottom)}]
+set netlist_area [[odb::dbDoubleProperty_find $block netlist_cell_area] getValue]
+set sram_area [[odb::dbDoubleProperty_find $block sram_area] getValue]
+puts [format "utilization: netlist cells %.1f um2 and SRAMs %.1f um2 over the spine %.1f um2, %.1f%%" \
+        $netlist_area $sram_area $spine_area [expr {100 * ($netlist_area + $sram_area) / $spine_area}]]
+report_cell_mix $block $spine_area
+report_slack $build/place_paths.rpt
+
+global_route -allow_congestion -verbose -congestion_report_file $build/place_congestion.rpt
