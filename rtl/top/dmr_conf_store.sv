@@ -80,11 +80,11 @@ module dmr_conf_store
   logic [2:0]              return_lane;
   logic [6:0]              return_target;
   logic                    return_first;
+  logic [31:0]             return_lower;
   logic [63:0]             read_data;
 
   logic [31:0]             upper_conf;
   logic [31:0]             upper_used;
-  logic [31:0]             lower_used;
   logic [31:0]             left_conf;
   logic [31:0]             centre_conf;
 
@@ -251,6 +251,7 @@ module dmr_conf_store
       return_lane   <= read_address[5:3];
       return_target <= read_target;
       return_first  <= read_first;
+      return_lower  <= lower_conf[read_address[5:3]];
     end
   end
 
@@ -285,7 +286,6 @@ module dmr_conf_store
 
   // The second block row has no R_{J-2} and takes R_{J-1} in its place
   assign upper_used = vertical_second ? read_data[31:0] : upper_conf;
-  assign lower_used = lower_conf[return_lane];
 
   always_ff @(posedge clk) begin
     if (return_valid && return_kind == READ_HORIZONTAL) begin
@@ -298,7 +298,7 @@ module dmr_conf_store
   assign write_request = return_valid
                       && (return_kind == READ_MIDDLE || (return_kind == READ_HORIZONTAL && !return_first));
   assign write_request_data = return_kind == READ_MIDDLE
-                            ? {smooth(upper_used, read_data[31:0], lower_used), lower_used}
+                            ? {smooth(upper_used, read_data[31:0], return_lower), return_lower}
                             : {smooth(left_conf, centre_conf, read_data[63:32]), 32'd0};
 
   always_ff @(posedge clk) begin

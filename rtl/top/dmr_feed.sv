@@ -32,9 +32,8 @@ module dmr_feed
   output logic [1:0][31:0]                        sconf_data
 );
 
-  // Sources of a window slot: the eight banks, then the incoming row
-  localparam int SOURCES  = WIN_ROWS + 1;
-  localparam int INCOMING = WIN_ROWS;
+  // Only odd slots can take the incoming row, in rows 0 and 1
+  localparam int ODD_SLOTS = (WIN_ROWS - 1) / 2;
 
   logic                                           s1_valid;
   logic [7:0]                                     s1_column;
@@ -52,7 +51,8 @@ module dmr_feed
   logic                                           s2_brow_last;
   logic                                           s2_stripe_last;
   logic [1:0][PIX_BITS-1:0]                       s2_pixels;
-  logic [WIN_ROWS-2:0][SOURCES-1:0]               s2_select;
+  logic [WIN_ROWS-2:0][WIN_ROWS-1:0]              s2_select;
+  logic [ODD_SLOTS-1:0]                           s2_incoming;
 
   logic                                           s3_valid;
   logic [7:0]                                     s3_column;
@@ -61,7 +61,8 @@ module dmr_feed
   logic                                           s3_stripe_last;
   logic [1:0][WIN_ROWS-1:0][PIX_BITS-1:0]         s3_window;
 
-  logic [WIN_ROWS-2:0][SOURCES-1:0]               select_next;
+  logic [WIN_ROWS-2:0][WIN_ROWS-1:0]              select_next;
+  logic [ODD_SLOTS-1:0]                           incoming_next;
   logic [1:0][WIN_ROWS-1:0][PIX_BITS-1:0]         window_next;
 
   // Stage 1, beside the bank address registers
@@ -88,6 +89,7 @@ module dmr_feed
 
   // Slot sources for row r: slot y holds row q = r-7+y, or row (q mod 2) when q < 0
   always_comb begin
+    incoming_next = '0;
     for (int y = 0; y < WIN_ROWS - 1; y++) begin
       logic [2:0] bank;
       logic       above_stripe;
@@ -99,11 +101,11 @@ module dmr_feed
 
       select_next[y] = '0;
       if (!above_stripe) begin
-        select_next[y][4'(bank)] = 1'b1;
+        select_next[y][bank] = 1'b1;
       end else if (s1_row_low[2:1] == 2'b00 && parity == s1_row_low[0]) begin
-        select_next[y][INCOMING] = 1'b1;
+        incoming_next[y/2] = 1'b1;
       end else begin
-        select_next[y][4'(parity)] = 1'b1;
+        select_next[y][3'(parity)] = 1'b1;
       end
     end
   end
@@ -125,6 +127,7 @@ module dmr_feed
       s2_stripe_last <= s1_stripe_last;
       s2_pixels      <= s1_pixels;
       s2_select      <= select_next;
+      s2_incoming    <= incoming_next;
     end
   end
 
@@ -132,7 +135,7 @@ module dmr_feed
   always_comb begin
     for (int tile = 0; tile < 2; tile++) begin
       for (int y = 0; y < WIN_ROWS - 1; y++) begin
-        window_next[tile][y] = s2_select[y][INCOMING] ? s2_pixels[tile] : '0;
+        window_next[tile][y] = y % 2 == 1 && s2_incoming[y/2] ? s2_pixels[tile] : '0;
         for (int bank = 0; bank < WIN_ROWS; bank++) begin
           window_next[tile][y] = window_next[tile][y] | (s2_select[y][bank] ? bank_pixels[bank][tile] : '0);
         end

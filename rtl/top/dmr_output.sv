@@ -25,14 +25,15 @@ module dmr_output
   output logic                       out_accept
 );
 
-  localparam int BEAT_BITS    = LANES * PIX_BITS + 3;
-  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int BEAT_BITS  = LANES * PIX_BITS + 3;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic [BEAT_BITS-1:0]                    incoming;
   logic [BEAT_BITS-1:0]                    entry [QUEUE_DEPTH];
-  logic [POINTER_BITS-1:0]                 head;
-  logic [POINTER_BITS-1:0]                 tail;
-  logic [POINTER_BITS:0]                   count;
+  logic [QUEUE_DEPTH-1:0]                  head;
+  logic [QUEUE_DEPTH-1:0]                  tail;
+  logic [COUNT_BITS-1:0]                   count;
+  logic [BEAT_BITS-1:0]                    head_beat;
 
   logic                                    queue_empty;
   logic                                    out_free;
@@ -50,14 +51,14 @@ module dmr_output
   assign pop  = out_free && !queue_empty;
   assign push = pix_valid && !(out_free && queue_empty);
 
-  // Queue entries
+  // Queue entries, with one-hot pointers so that the head is read through an AND-OR
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic                 entry_clock;
     logic [BEAT_BITS-1:0] beat;
 
     dmr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && tail == POINTER_BITS'(i)),
+      .enable      (push && tail[i]),
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
@@ -71,13 +72,24 @@ module dmr_output
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head  <= '0;
-      tail  <= '0;
+      head  <= QUEUE_DEPTH'(1);
+      tail  <= QUEUE_DEPTH'(1);
       count <= '0;
     end else begin
-      head  <= head + POINTER_BITS'(pop);
-      tail  <= tail + POINTER_BITS'(push);
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      if (pop) begin
+        head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
+      end
+      if (push) begin
+        tail <= {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  always_comb begin
+    head_beat = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_beat = head_beat | (head[i] ? entry[i] : '0);
     end
   end
 
@@ -88,13 +100,13 @@ module dmr_output
       out_framing   <= '0;
     end else if (out_free) begin
       m_axis_tvalid <= !queue_empty || pix_valid;
-      out_framing   <= queue_empty ? incoming[BEAT_BITS-1 -: 3] : entry[head][BEAT_BITS-1 -: 3];
+      out_framing   <= queue_empty ? incoming[BEAT_BITS-1 -: 3] : head_beat[BEAT_BITS-1 -: 3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_free && (!queue_empty || pix_valid)) begin
-      out_pixels <= queue_empty ? incoming[LANES*PIX_BITS-1:0] : entry[head][LANES*PIX_BITS-1:0];
+      out_pixels <= queue_empty ? incoming[LANES*PIX_BITS-1:0] : head_beat[LANES*PIX_BITS-1:0];
     end
   end
 

@@ -62,7 +62,9 @@ module dmr_registers
   logic        w_held_next;
   logic        bvalid_next;
   logic        rvalid_next;
-  logic [31:0] read_value;
+  logic [15:0] read_value;
+  logic [15:0] read_data;
+  logic        read_id;
 
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
@@ -158,14 +160,15 @@ module dmr_registers
   assign ar_accept   = s_axil_arvalid && s_axil_arready;
   assign rvalid_next = ar_accept || (s_axil_rvalid && !s_axil_rready);
 
+  // Only ID has bits above 15, and those are constant
   always_comb begin
     case (s_axil_araddr[11:2])
-      WORD_ID:      read_value = {ID_CODE, 8'(N_BINS)};
-      WORD_CTRL:    read_value = {30'd0, ctrl_block_enable, ctrl_enable};
-      WORD_THRESH:  read_value = {24'd0, thresh};
-      WORD_GAIN:    read_value = {24'd0, gain};
-      WORD_STATUS:  read_value = {30'd0, frame_error, busy};
-      WORD_STRIPES: read_value = {16'd0, stripes};
+      WORD_ID:      read_value = {ID_CODE[7:0], 8'(N_BINS)};
+      WORD_CTRL:    read_value = {14'd0, ctrl_block_enable, ctrl_enable};
+      WORD_THRESH:  read_value = {8'd0, thresh};
+      WORD_GAIN:    read_value = {8'd0, gain};
+      WORD_STATUS:  read_value = {14'd0, frame_error, busy};
+      WORD_STRIPES: read_value = stripes;
       default:      read_value = '0;
     endcase
   end
@@ -182,8 +185,11 @@ module dmr_registers
 
   always_ff @(posedge s_axil_aclk) begin
     if (ar_accept) begin
-      s_axil_rdata <= read_value;
+      read_data <= read_value;
+      read_id   <= s_axil_araddr[11:2] == WORD_ID;
     end
   end
+
+  assign s_axil_rdata = {read_id ? ID_CODE[23:8] : 16'd0, read_data};
 
 endmodule
