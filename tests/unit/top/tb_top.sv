@@ -120,6 +120,13 @@ module tb_top;
   int           sconf_base   [MAX_STRIPES + 1];
   int           beat_stripe  [MAX_BEATS];
 
+  // Helper processes of the sequences
+  int         error_beat_delay;
+  logic [1:0] error_beat_user;
+  event       error_beat_watch;
+  event       core_reset_watch;
+  event       register_reset_watch;
+
   int errors = 0;
   int checks = 0;
 
@@ -408,6 +415,19 @@ module tb_top;
         end
         tile_index[k]++;
       end
+    end
+  end
+
+  // No control output is unknown once both resets have acted
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_done && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+                                  awready, wready, bvalid, bresp, arready, rvalid, rresp})) begin
+      fail("control output unknown after reset");
+    end
+    if (reset_done && m_axis_tvalid && $isunknown(m_axis_tdata)) begin
+      fail("output data unknown while valid");
     end
   end
 
@@ -909,9 +929,6 @@ module tb_top;
 
   // A clearing write to STATUS at register edge T, with one malformed beat
   // accepted at core edge T-1 (delay 1) or T (delay 2)
-  int         error_beat_delay;
-  logic [1:0] error_beat_user;
-  event       error_beat_watch;
 
   initial begin
     forever begin
@@ -942,9 +959,6 @@ module tb_top;
   endtask
 
   // Resets in the middle of traffic, started by the sequences
-  event core_reset_watch;
-  event register_reset_watch;
-
   initial begin
     forever begin
       @(core_reset_watch);
@@ -986,8 +1000,9 @@ module tb_top;
 
     // Reset both domains
     repeat (4) @(negedge clk);
-    rst_n   = 1'b1;
-    aresetn = 1'b1;
+    reset_done = 1'b1;
+    rst_n      = 1'b1;
+    aresetn    = 1'b1;
     repeat (6) @(negedge clk);
 
     test_registers();
