@@ -4,7 +4,8 @@
 
 # Sources
 BENCH_DIR      ?= build/bench
-BENCH_RTL_ALL   = rtl/dmr_pkg.sv $(wildcard rtl/lib/*.sv rtl/cells/*.sv rtl/macros/*.v rtl/tile/*.sv rtl/top/*.sv)
+BENCH_RTL_ALL   = rtl/dmr_pkg.sv $(wildcard rtl/lib/*.sv rtl/cells/*.sv rtl/cells/*.v rtl/macros/*.v \
+                                           rtl/tile/*.sv rtl/top/*.sv)
 BENCH_RTL      ?= $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BENCH_RTL_ALL))
 BENCH_TB        = tb/dmr_bench_pkg.sv tb/souris_dmr_tb.sv
 BENCH_TOP       = souris_dmr_tb
@@ -26,6 +27,11 @@ BENCH_RUNS ?= \
 
 VERILATOR       ?= verilator
 BENCH_VFLAGS     = --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj
+
+HELP_TARGETS       += bench bench-build bench-clean
+HELP_bench          = build the top-level testbench and run every run
+HELP_bench-build    = build the top-level testbench into $(BENCH_DIR)
+HELP_bench-clean    = remove the testbench build
 
 # ===========================================================================
 # Build

@@ -297,25 +297,25 @@ module souris_dmr_tb;
   int          beats_sent     = 0;
 
   // Output handshake history
-  longint      ready_since    = 0;
-  bit          out_waiting    = 1'b0;
-  logic [130:0] out_previous  = '0;
-  longint      last_progress  = 0;
+  longint       ready_since     = 0;
+  bit           out_waiting     = 1'b0;
+  logic [130:0] out_previous    = '0;
+  longint       last_progress   = 0;
 
   // Register file
-  settings_t   registers      = SETTINGS_RESET;
-  bit          aw_held        = 1'b0;
-  bit          w_held         = 1'b0;
-  bit          b_wait         = 1'b0;
-  bit          r_wait         = 1'b0;
-  logic [11:0] aw_address     = '0;
-  logic [31:0] w_data         = '0;
-  logic [3:0]  w_strobe       = '0;
-  logic [31:0] r_expected     = '0;
-  longint      settings_write = -100;
-  longint      axil_release   = -100;
-  longint      axil_reset_edge = -100;
-  longint      core_release   = -100;
+  settings_t    registers       = SETTINGS_RESET;
+  bit           aw_held         = 1'b0;
+  bit           w_held          = 1'b0;
+  bit           b_wait          = 1'b0;
+  bit           r_wait          = 1'b0;
+  logic [11:0]  aw_address      = '0;
+  logic [31:0]  w_data          = '0;
+  logic [3:0]   w_strobe        = '0;
+  logic [31:0]  r_expected      = '0;
+  longint       settings_write  = -100;
+  longint       axil_release    = -100;
+  longint       axil_reset_edge = -100;
+  longint       core_release    = -100;
 
   // Latency and throughput
   bit          exact_latency  = 1'b1;
@@ -1284,6 +1284,7 @@ module souris_dmr_tb;
     wait_drained();
     check(cover_axil_first >= 2 * passes, $sformatf("%0d requests accepted at release edge 2, expected %0d",
                                                      cover_axil_first, 2 * passes));
+    check(cover_lost_axil > 0, "no request met assertion edge 1 of s_axil_aresetn");
 
     // Drained: the shadows follow the reset values
     write(ADDR_CTRL, 32'h0);
