@@ -1,0 +1,95 @@
+# ===========================================================================
+# Makefile : Souris-DMR synthesis, layout, benches and checks
+# ===========================================================================
+
+SHELL  := /bin/bash
+BUILD  := build
+LEVELS := dmr_tile souris_dmr
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF   ?= signoff
+VERILATOR ?= verilator
+
+.DEFAULT_GOAL := help
+
+# Targets listed by 'make help'; every include adds its own
+HELP_TARGETS = help synth synth-tile synth-top early lint clean-synth
+HELP_help        = list the targets
+HELP_synth       = synthesize both levels and print their cell counts, area and Vt shares
+HELP_synth-tile  = synthesize the tile alone
+HELP_synth-top   = synthesize the top, with the tile as a black box
+HELP_early       = run the early sign-off on each level's placed DEF, else its netlist
+HELP_lint        = lint the RTL of both levels
+HELP_clean-synth = remove the synthesis results of both levels
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# Simulation models of the kit cells and macros that the RTL instantiates
+LINT_MODELS = $(wildcard rtl/cells/*.v) $(wildcard rtl/macros/*.v)
+
+include tools/synth.mk
+-include tools/pnr.mk
+-include tb/bench.mk
+
+# ---------------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------------
+
+# The placed DEF of a level is judged once the layout flow has written it
+EARLY_INPUT_dmr_tile   ?= $(firstword $(wildcard $(BUILD)/dmr_tile/layout/placed.def) \
+                                      $(BUILD)/dmr_tile/synth/synth.v)
+EARLY_INPUT_souris_dmr ?= $(firstword $(wildcard $(BUILD)/souris_dmr/layout/placed.def) \
+                                      $(BUILD)/souris_dmr/synth/synth.v)
+
+.PHONY: early
+early: $(foreach level,$(LEVELS),$(filter %.v,$(EARLY_INPUT_$(level))))
+	@status=0; \
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    dmr_tile)   input=$(EARLY_INPUT_dmr_tile) ;; \
+	    souris_dmr) input=$(EARLY_INPUT_souris_dmr) ;; \
+	  esac; \
+	  echo "early sign-off of $$level on $$input"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early $$input || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Lint
+# ---------------------------------------------------------------------------
+
+LINT_DIR = $(BUILD)/lint
+
+.PHONY: lint lint-files lint-verilator
+lint: lint-files lint-verilator
+
+# Every RTL file must be named in the design description of its level
+lint-files:
+	@missing=$$(comm -23 <(ls rtl/*.sv rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv | sort) \
+	                     <(printf '%s\n' $(call design_files,design.json) | sort)); \
+	missing="$$missing $$(comm -23 <(ls rtl/tile/*.sv | sort) \
+	                             <(printf '%s\n' $(call design_files,designs/dmr_tile.json) | sort))"; \
+	if [ -n "$${missing// }" ]; then echo "RTL files missing from the design descriptions:" $$missing; exit 1; fi
+
+lint-verilator:
+	@mkdir -p $(LINT_DIR)
+	@printf '%s\n' '`verilator_config' 'lint_off -file "*/rtl/cells/*"' 'lint_off -file "*/rtl/macros/*"' \
+	  > $(LINT_DIR)/models.vlt
+	$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module dmr_tile $(LINT_DIR)/models.vlt \
+	  $(LINT_MODELS) $(call design_files,designs/dmr_tile.json)
+	$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module souris_dmr $(LINT_DIR)/models.vlt \
+	  $(LINT_MODELS) $(call design_files,design.json)
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+.PHONY: help clean-synth
+help:
+	@echo "Targets:"
+	@$(foreach target,$(HELP_TARGETS),printf '  %-16s %s\n' "$(target)" "$(HELP_$(target))";)
+
+clean-synth:
+	rm -rf $(LEVELS:%=$(BUILD)/%/synth) $(BUILD)/synth_summary.txt
