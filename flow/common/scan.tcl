@@ -72,14 +72,22 @@ proc scan_swap {scan_enable} {
         lappend connections [[$iterm getMTerm] getName] $net
       }
     }
+    # The twin takes the flop's place in its fence
+    set group [$inst getGroup]
     $inst rename ${inst_name}_swapped
     set scan_inst [odb::dbInst_create $block [$db findMaster $new_name] $inst_name]
     odb::dbInst_destroy $inst
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
 
     foreach {pin net} $connections {
       if {$pin eq "Q"} {
         set inverter [odb::dbInst_create $block \
           [$db findMaster INVx2_ASAP7_75t_[vt_suffix $new_name]] ${inst_name}_q]
+        if {$group ne "NULL"} {
+          $group addInst $inverter
+        }
         set qn_net [odb::dbNet_create $block ${inst_name}_qn]
         [$scan_inst findITerm QN] connect $qn_net
         [$inverter findITerm A] connect $qn_net
@@ -299,8 +307,8 @@ proc buffer_tree {port_name buffer_master fanout} {
 
   set sinks {}
   foreach iterm [$root_net getITerms] {
-    lassign [inst_centre [$iterm getInst]] x y
-    lappend sinks [list $iterm $x $y]
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
   set level 0

@@ -13,6 +13,7 @@ read_timing_libraries slow
 read_db $build/1_floorplan.odb
 
 scan_swap scan_en
+global_connect
 
 write_db $build/2_scan.odb
 write_def $build/2_scan.def

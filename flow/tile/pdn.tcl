@@ -45,9 +45,10 @@ pdngen
 # ---------------------------------------------------------------------------
 
 # Rows in the band are fed only along M5 from the first M6 strap. A strap of
-# width w, pitch p and sheet resistance R that collects current density J
-# over a length L drops J p R L^2 / (2 w): 0.12 um gives about four times the
-# tile's share at 1.6 W/mm2 over 23 um, so the band's straps are 0.6 um.
+# width w, pitch p and sheet resistance R (0.46 ohm) that collects current
+# density J over a length L drops J p R L^2 / (2 w). At 1.6 W/mm2 and 0.7 V
+# over a band of 33 um that is 26 mV (3.7%) for 0.12 um and 5 mV for 0.6 um.
+# Wider straps gain little more, as the rails and vias then dominate.
 set band_width 0.6
 set m5 [[ord::get_db_tech] findLayer M5]
 set band_end [expr {round(($core_bottom + $m6_offset + $m6_width) * $dbu)}]

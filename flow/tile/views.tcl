@@ -7,7 +7,7 @@ source $flow_dir/common/libraries.tcl
 
 set build  $::env(BUILD_DIR)
 set corner $::env(CORNER)
-set views  $build/views
+set views  $::env(VIEWS_DIR)
 file mkdir $views
 set_thread_count $::env(PNR_THREADS)
 

@@ -307,17 +307,31 @@ source $flow_dir/top/pdn.tcl
 
 # Stream input on the west edge and output on the east edge, both within the
 # spine. AXI4-Lite, scan, clock and reset come from the south and reach the
-# spine over the lower tiles on M7, the clock at the centre.
+# spine over the lower tiles on M7: the clock, reset and scan enable at the
+# centre, AXI4-Lite under the east half of column 3, near the register file,
+# and under the west half of each column j the scan ports of its two tiles
+# (chains 4+8k to 11+8k of tile k) and the top's chain j, whose flops are
+# cut in strips from west to east.
 set centre [expr {$die_width / 2}]
 set stream_region [format "%.3f-%.3f" [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:$stream_region
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:$stream_region
-set_io_pin_constraint -pin_names [get_ports {scan_en scan_in* scan_out*}] \
-  -region [format "bottom:%.3f-%.3f" $channel_x [expr {$centre - 5}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-  -region [format "bottom:%.3f-%.3f" [expr {$centre - 1}] [expr {$centre + 1}]]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$centre - 1.5}] [expr {$centre + 1.5}]]
 set_io_pin_constraint -pin_names [get_ports s_axil_*] \
-  -region [format "bottom:%.3f-%.3f" [expr {$centre + 5}] [expr {$die_width - $channel_x}]]
+  -region [format "bottom:%.3f-%.3f" [expr {$column_left(3) + $tile_width / 2}] $column_right(3)]
+
+for {set column 0} {$column < 4} {incr column} {
+  set names [list "scan_in\[$column\]" "scan_out\[$column\]"]
+  foreach tile_index [list $column [expr {$column + 4}]] {
+    for {set chain 0} {$chain < 8} {incr chain} {
+      set bit [expr {4 + 8 * $tile_index + $chain}]
+      lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+  set_io_pin_constraint -pin_names [get_ports $names] \
+    -region [format "bottom:%.3f-%.3f" $column_left($column) [expr {$column_left($column) + $tile_width / 2}]]
+}
 
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks \
   -exclude top:*

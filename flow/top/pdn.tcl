@@ -44,8 +44,10 @@ add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 # SRAMs and tiles
 # ---------------------------------------------------------------------------
 
-# The SRAMs' M4 supply pins take denser M5 straps over each macro
-define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -halo 0.5
+# The SRAMs' M4 supply pins take denser M5 straps over each macro. The grid
+# keeps to the macro's outline, so that the die grid's straps still reach
+# the rails of the row beside it.
+define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.7 -spacing [expr {1.35 - 0.12}] -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

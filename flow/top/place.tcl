@@ -52,6 +52,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+global_connect
 
 write_db $build/3_place.odb
 write_def $build/placed.def
