@@ -12,7 +12,7 @@ PNR_RUN = taskset -c $(PNR_CPUS) $(LAYPNR) -exit
 
 TILE_LAYOUT = $(BUILD)/dmr_tile/layout
 TOP_LAYOUT  = $(BUILD)/souris_dmr/layout
-TILE_VIEWS  = $(TILE_LAYOUT)/views
+TILE_VIEWS  = $(BUILD)/dmr_tile/views
 
 TILE_NETLIST ?= $(BUILD)/dmr_tile/synth/synth.v
 TOP_NETLIST  ?= $(BUILD)/souris_dmr/synth/synth.v
@@ -40,9 +40,10 @@ define pnr_stage
 	  $(PNR_RUN) $(2) > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }
 endef
 
-# picture(DEF, IMAGE, LEFS): layout picture drawn by OpenROAD from a DEF
+# picture(DEF, IMAGE, LEFS, UM_PER_PIXEL): layout picture drawn by OpenROAD
+# from a DEF, about 2,000 pixels wide at either level
 define picture
-	@QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(abspath $(2)) BLOCK_LEFS="$(3)" RESOLUTION=0.08 \
+	@QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(abspath $(2)) BLOCK_LEFS="$(3)" RESOLUTION=$(4) \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit flow/common/picture.tcl > $(2:.png=.log) 2>&1 \
 	  || { tail -20 $(2:.png=.log); exit 1; }
 	@echo "picture $(2)"
@@ -60,8 +61,8 @@ $(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(wildcard $(TOP_NET
 	$(call pnr_stage,1_floorplan,flow/tile/floorplan.tcl,$(TILE_VARIABLES))
 	@grep -E '^(outline|band|pdn):' $(@D)/1_floorplan.log
 
-$(TILE_LAYOUT)/2_scan.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/tile/scan_swap.tcl
-	$(call pnr_stage,2_scan,flow/tile/scan_swap.tcl,$(TILE_VARIABLES))
+$(TILE_LAYOUT)/2_scan.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/common/scan_swap.tcl
+	$(call pnr_stage,2_scan,flow/common/scan_swap.tcl,$(TILE_VARIABLES))
 	@grep -E '^scan:' $(@D)/2_scan.log
 
 $(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl
@@ -69,7 +70,7 @@ $(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl
 	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
 
 $(BUILD)/dmr_tile/layout.png: $(TILE_LAYOUT)/3_place.odb flow/common/picture.tcl
-	$(call picture,$(TILE_LAYOUT)/placed.def,$@,)
+	$(call picture,$(TILE_LAYOUT)/placed.def,$@,,0.06)
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/dmr_tile.lef \
                   $(foreach corner,slow typical fast,$(TILE_VIEWS)/dmr_tile_$(corner).lib)
@@ -79,7 +80,8 @@ $(TILE_VIEW_FILES) &: $(TILE_LAYOUT)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl
 	@for corner in slow typical fast; do \
 	  echo "laypnr flow/tile/views.tcl ($$corner)"; \
 	  CORNER=$$corner VIEW_STAGE=$(TILE_VIEW_STAGE) SDC=$(abspath $(TILE_SDC)) \
-	  BUILD_DIR=$(abspath $(TILE_LAYOUT)) PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  BUILD_DIR=$(abspath $(TILE_LAYOUT)) VIEWS_DIR=$(abspath $(TILE_VIEWS)) \
+	  PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR_RUN) flow/tile/views.tcl > $(TILE_LAYOUT)/views_$$corner.log 2>&1 \
 	    || { tail -30 $(TILE_LAYOUT)/views_$$corner.log; exit 1; }; \
 	done
@@ -101,8 +103,8 @@ $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) \
 	$(call pnr_stage,1_floorplan,flow/top/floorplan.tcl,$(TOP_VARIABLES))
 	@grep -E '^(outline|spine|pdn):' $(@D)/1_floorplan.log
 
-$(TOP_LAYOUT)/2_scan.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/scan_swap.tcl
-	$(call pnr_stage,2_scan,flow/top/scan_swap.tcl,$(TOP_VARIABLES))
+$(TOP_LAYOUT)/2_scan.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/common/scan_swap.tcl
+	$(call pnr_stage,2_scan,flow/common/scan_swap.tcl,$(TOP_VARIABLES))
 	@grep -E '^scan:' $(@D)/2_scan.log
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl
@@ -110,7 +112,7 @@ $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl
 	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
 
 $(BUILD)/souris_dmr/layout.png: $(TOP_LAYOUT)/3_place.odb flow/common/picture.tcl
-	$(call picture,$(TOP_LAYOUT)/placed.def,$@,$(abspath $(TILE_VIEWS)/dmr_tile.lef))
+	$(call picture,$(TOP_LAYOUT)/placed.def,$@,$(abspath $(TILE_VIEWS)/dmr_tile.lef),0.25)
 
 .PHONY: floorplan-top place-top
 floorplan-top: $(TOP_LAYOUT)/2_scan.odb
