@@ -7,7 +7,7 @@ module dmr_blend
   import dmr_tile_pkg::*;
 (
   input  logic                          clk,
-  input  logic [12:10]                  valid,
+  input  logic [12:9]                   valid,
   input  logic                          smoothed_load,
   input  logic [31:0]                   smoothed_sample,
   input  logic                          row0,
@@ -23,12 +23,13 @@ module dmr_blend
   localparam int PRODUCT_BITS = PIX_BITS + 11;
 
   // ===========================================================================
-  // Smoothed confidence
+  // Effective confidence
   // ===========================================================================
 
-  // Loaded with block b's sample as pixel 32b enters the weight stage, and held
+  // Loaded with block b's sample as pixel 32b enters the peak stage, and held
   // for the 32 pixels of that block
-  logic [31:0] smoothed;
+  logic [31:0]          smoothed;
+  logic [CONF_BITS-1:0] effective [ORIENTATIONS];
 
   always_ff @(posedge clk) begin
     if (smoothed_load) begin
@@ -36,20 +37,26 @@ module dmr_blend
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (valid[9]) begin
+      for (int o = 0; o < ORIENTATIONS; o++) begin
+        effective[o] <= conf[o] >= smoothed[CONF_BITS*o +: CONF_BITS] ? conf[o] : smoothed[CONF_BITS*o +: CONF_BITS];
+      end
+    end
+  end
+
   // ===========================================================================
   // Orientation and excess over the threshold
   // ===========================================================================
 
-  logic [CONF_BITS-1:0]          effective [ORIENTATIONS];
-  logic [CONF_BITS-1:0]          excess    [ORIENTATIONS];
+  logic [CONF_BITS-1:0]          excess [ORIENTATIONS];
   logic [ORIENTATIONS-1:0]       wins;
   logic [CONF_BITS-1:0]          excess_chosen;
   logic signed [FILTER_BITS-1:0] filtered_chosen;
 
   always_comb begin
     for (int o = 0; o < ORIENTATIONS; o++) begin
-      effective[o] = conf[o] >= smoothed[CONF_BITS*o +: CONF_BITS] ? conf[o] : smoothed[CONF_BITS*o +: CONF_BITS];
-      excess[o]    = effective[o] > ctl_thresh ? effective[o] - ctl_thresh : '0;
+      excess[o] = effective[o] > ctl_thresh ? effective[o] - ctl_thresh : '0;
     end
 
     // Lowest index wins a tie

@@ -35,6 +35,10 @@ module dmr_col_transform
   for (genvar c = 0; c < N_COMPONENTS; c++) begin : g_component
     localparam int K   = component_k(c);
     localparam bit ODD = component_odd(c);
+    localparam logic signed [G_BITS-1:0] C0 = G_BITS'(coefficient(K, ODD, 0));
+    localparam logic signed [G_BITS-1:0] C1 = G_BITS'(coefficient(K, ODD, 1));
+    localparam logic signed [G_BITS-1:0] C2 = G_BITS'(coefficient(K, ODD, 2));
+    localparam logic signed [G_BITS-1:0] C3 = G_BITS'(coefficient(K, ODD, 3));
 
     logic signed [G_BITS-1:0] operand [HALF_TAPS];
 
@@ -42,10 +46,7 @@ module dmr_col_transform
       assign operand[n] = G_BITS'(ODD ? pair_difference[n] : pair_sum[n]);
     end
 
-    assign result[c] = G_BITS'(coefficient(K, ODD, 0)) * operand[0]
-                     + G_BITS'(coefficient(K, ODD, 1)) * operand[1]
-                     + G_BITS'(coefficient(K, ODD, 2)) * operand[2]
-                     + G_BITS'(coefficient(K, ODD, 3)) * operand[3];
+    assign result[c] = C0 * operand[0] + C1 * operand[1] + C2 * operand[2] + C3 * operand[3];
   end
 
 endmodule

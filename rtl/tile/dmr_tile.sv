@@ -184,7 +184,7 @@ module dmr_tile
   );
 
   // ===========================================================================
-  // Magnitude (stages 7 and 8), peak and confidence (stages 9 and 10)
+  // Magnitude (stages 7 and 8) and peak (stage 9)
   // ===========================================================================
 
   logic [CONF_BITS-1:0] level [N_BINS];
@@ -200,12 +200,11 @@ module dmr_tile
   );
 
   dmr_peak u_peak (
-    .clk        (clk),
-    .load_pairs (valid[8]),
-    .load_peak  (valid[9]),
-    .row0       (pixel_flags[9].row0),
-    .level      (level),
-    .conf       (conf)
+    .clk   (clk),
+    .load  (valid[8]),
+    .row0  (pixel_flags[8].row0),
+    .level (level),
+    .conf  (conf)
   );
 
   // ===========================================================================
@@ -215,10 +214,10 @@ module dmr_tile
   dmr_block_accum u_block_accum (
     .clk       (clk),
     .reset_n   (reset_n),
-    .valid     (valid[10]),
-    .x         (pixel_x[10]),
-    .row0      (pixel_flags[10].row0),
-    .brow_last (pixel_flags[10].brow_last),
+    .valid     (valid[9]),
+    .x         (pixel_x[9]),
+    .row0      (pixel_flags[9].row0),
+    .brow_last (pixel_flags[9].brow_last),
     .conf      (conf),
     .blk_valid (blk_valid),
     .blk_index (blk_index),
@@ -254,15 +253,15 @@ module dmr_tile
   );
 
   // ===========================================================================
-  // Weight and blend (stages 11 to 13)
+  // Effective confidence (stage 10), weight and blend (stages 11 to 13)
   // ===========================================================================
 
   logic [PIX_BITS-1:0] blended;
 
   dmr_blend u_blend (
     .clk             (clk),
-    .valid           (valid[12:10]),
-    .smoothed_load   (valid[9] && pixel_x[9][4:0] == 5'd0),
+    .valid           (valid[12:9]),
+    .smoothed_load   (valid[8] && pixel_x[8][4:0] == 5'd0),
     .smoothed_sample (smoothed_sample),
     .row0            (pixel_flags[10].row0),
     .conf            (conf),

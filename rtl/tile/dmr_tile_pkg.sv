@@ -19,6 +19,7 @@ package dmr_tile_pkg;
   localparam int PAIR_BITS    = G_BITS + 1;
   localparam int F_BITS       = 31;
   localparam int ABS_BITS     = F_BITS - 1;
+  localparam int CSD_DIGITS   = 9;
   localparam int CONF_BITS    = 8;
   localparam int ACC_BITS     = CONF_BITS + 10;
   localparam int FILTER_BITS  = PIX_BITS + 2;
@@ -46,6 +47,17 @@ package dmr_tile_pkg;
       end
     end
     return 1'b0;
+  endfunction
+
+  // Digit at a position of a constant in canonical signed-digit form
+  function automatic int csd_digit(int value, int position);
+    int rest  = value;
+    int digit = 0;
+    for (int k = 0; k <= position; k++) begin
+      digit = rest % 2 == 0 ? 0 : 2 - (rest % 4 + 4) % 4;
+      rest  = (rest - digit) / 2;
+    end
+    return digit;
   endfunction
 
   function automatic int magnitude_of(int value);

@@ -18,7 +18,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import dmr_model as model  # noqa: E402
 
 PIPELINE = 14
-BLOCK_REPORT = 3
+BLOCK_REPORT = 4
 COLUMNS = model.COLUMNS
 ROWS_IN_WINDOW = model.WINDOW
 
