@@ -212,8 +212,7 @@ module dmr_conf_store
     request_address = {present_slot, present_lane, present_block};
     request_target  = {horizontal_slot, horizontal_count[5:0] - 6'd1};
     if (present_busy) begin
-      request_kind    = READ_SCONF;
-      request_address = {present_slot, present_lane, present_block};
+      read_request = 1'b1;
     end else if (vertical_busy) begin
       request_kind    = vertical_middle ? READ_MIDDLE : READ_UPPER;
       request_address = {vertical_slot ^ vertical_middle, vertical_lane, vertical_block};

@@ -93,7 +93,7 @@ module dmr_output
     end
   end
 
-  // Output register, held one clock ahead of the rest so that the port falls with s_axis_tready
+  // Output register. Valid and framing also clear on the first reset stage, so m_axis_tvalid falls with s_axis_tready
   always_ff @(posedge clk) begin
     if (!reset_n || !reset_early_n) begin
       m_axis_tvalid <= 1'b0;

@@ -138,10 +138,9 @@ module dmr_stream_in
 
   // Frame error, set at the edge that accepts the beat
   //
-  // A clear written at register edge T arrives as a request held for one
-  // register cycle and is applied once, at the core edge after T. A beat
-  // accepted at T itself then still wins, as it would at T, and register
-  // reads, which sample only at register edges, cannot see the difference.
+  // A clear written at register edge T is applied once, at the core edge after
+  // T, unless a beat accepted at T set the bit. Register reads sample only at
+  // register edges, so this reads the same as a clear at T.
   assign status_clear_now = status_clear && !status_clear_seen;
 
   always_ff @(posedge clk) begin
