@@ -123,8 +123,11 @@ set ram_bottom [snap [expr {$spine_bottom + ($spine_height - $ram_height) / 2}] 
 
 # Every feeder takes its lane from all eight banks and every tile column
 # has one, so the bank row is centred on the die: the farthest bank is then
-# as far from column 0 as from column 3. The stream input stays west of the
-# row, and the confidence store, register file and output stage east of it.
+# as far from column 0 as from column 3. The ends are left unfenced: the
+# stream's input registers settle west of the row by their pins, and the
+# confidence store, register file and output stage east of it. A fence on
+# the stream input also pulled its row and column counters, which address
+# every bank, to the west end, and cost 170 ps at placement.
 set west_end [snap [expr {($die_width - 8 * $bank_pitch) / 2}] 0.432]
 set bank_row_end [expr {$west_end + 8 * $bank_pitch}]
 puts [format "spine: west end %.2f um, banks %.2f to %.2f um, east end %.2f um" \
