@@ -414,9 +414,12 @@ of its half.
 During block row J the tiles use S_{J-3} from slot J mod 2. The schedule of
 one block row J is:
 
-#. At the start of every block b of every row, the top reads the eight entries
-   (lane 0 to 7, block b, slot J mod 2) and presents S_{J-3} to each tile
-   (section 8.3). This is 8 reads per 32 columns.
+#. In every row of block rows 3 and later, the top reads the eight entries
+   (lane 0 to 7, block b, slot J mod 2) for block b and presents S_{J-3} to
+   each tile (section 8.3). The reads for block b+1 start at column 32b+16,
+   so those for block 0 are made in the row before. This is 8 reads per 32
+   columns, and none is made in block rows 0 to 2 or with ``CTRL.BLOCK_EN``
+   at 0.
 #. When block b of R_J arrives from the tiles, for each lane the top reads
    slot J mod 2 (R_{J-2}) and slot (J+1) mod 2 (R_{J-1}), forms V_{J-1} and
    writes {V_{J-1}, R_J} into slot J mod 2. The S_{J-3} that this overwrites
@@ -426,11 +429,14 @@ one block row J is:
 #. In block row J+1, a pass over i = 0 to 63 reads V_{J-1} from slot J mod 2
    and writes S_{J-1}[i] into bits 63 to 32 of the same entry through the
    write mask, keeping V_{J-1}[i-1] and V_{J-1}[i] in registers so that the
-   in-place overwrite runs in increasing i. This is 64 reads and 64 writes
-   per block row, in free read cycles.
+   in-place overwrite runs in increasing i. Block column 63 is read twice,
+   which gives V[64] = V[63] and exactly one write for each read. This is 65
+   reads and 64 writes per block row, in free read cycles.
 
 The first arrival of a stripe (J = 0) writes R_0 alone, and the second
-(J = 1) takes R_0 for R_{-1}. The peak read load is 24 reads in 32 clocks,
+(J = 1) takes R_0 for R_{-1}. A read and a write never meet on one entry in
+the same cycle, because each pass writes only the entry that it read one or
+more cycles before. The peak read load is 24 reads in 32 clocks,
 and the write load 8, so the two-port macro never stalls the data path.
 
 7. Clocks and resets
