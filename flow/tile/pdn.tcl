@@ -54,19 +54,27 @@ set m5 [[ord::get_db_tech] findLayer M5]
 set band_end [expr {round(($core_bottom + $m6_offset + $m6_width) * $dbu)}]
 set half [expr {round($band_width * $dbu / 2)}]
 set widened 0
+
+# Each strap is redrawn as a wide piece in the band and its own width above,
+# so that every via of the band lands on the wide piece.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
+    set straps {}
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m5} {
-        continue
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDX] == round($m5_width * $dbu)} {
+        lappend straps $box
       }
-      if {[$box getDX] != round($m5_width * $dbu)} {
-        continue
-      }
+    }
+    foreach box $straps {
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      odb::dbSBox_create $swire $m5 [expr {$centre - $half}] [$box yMin] \
-        [expr {$centre + $half}] $band_end STRIPE
+      set x1 [$box xMin]
+      set x2 [$box xMax]
+      set bottom [$box yMin]
+      set top [$box yMax]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m5 [expr {$centre - $half}] $bottom [expr {$centre + $half}] $band_end STRIPE
+      odb::dbSBox_create $swire $m5 $x1 $band_end $x2 $top STRIPE
       incr widened
     }
   }
