@@ -55,10 +55,10 @@ The package ``dmr_pkg`` holds the sizing parameter and the fixed tables.
    ================  =====  ===================================================
    Name              Value  Meaning
    ================  =====  ===================================================
-   ``N_BINS``        12     Bins evaluated per pixel, 4 to 16 (section 4.4)
+   ``N_BINS``        6      Bins evaluated per pixel, 4 to 16 (section 4.4)
    ``CONF_SHIFT``    16     Magnitude to confidence scale (section 4.5)
-   ``CREDIT_LIMIT``  24     Outstanding beats that close ``s_axis_tready``
-   ``QUEUE_DEPTH``   32     Output queue entries
+   ``CREDIT_LIMIT``  25     Outstanding beats that close ``s_axis_tready``
+   ``QUEUE_DEPTH``   24     Output queue entries
    ================  =====  ===================================================
 
 3. Stream format
@@ -93,6 +93,11 @@ The block takes malformed framing as counted and records it in the sticky
 * a ``tuser[1]`` beat that is not at column 255 (the stripe goes on). The
 output uses the same framing, and its beat n carries pixel column n of the
 eight lanes.
+
+``N_BINS`` was set from the tile's trial synthesis at the slow corner, with
+the RTL meeting 714 ps: 22,548 cells at 4 bins, 32,254 at 6, 35,874 at 7,
+53,595 at 12 and 59,901 at 16. Six bins come nearest the estimate of 34,000
+cells, and the order of the bin table keeps every orientation present.
 
 4. Pixel processing
 ===================
@@ -316,8 +321,8 @@ floorplan.
 5.2 Tile pipeline
 -----------------
 
-The column stage forms G(v, x) for each vertical index in use and the 36
-corrector samples of rows 3, 5 and 7, once per column. A shift register of
+The column stage forms G(v, x) for each vertical index in use, once per
+column, and keeps the column's samples of rows 3, 5 and 7 for the corrector. A shift register of
 eight column results advances on each valid column. Pixel c's window is
 complete when column c+3 enters (column 255 for c = 252 to 255). For c = 0 to
 3 the row-start multiplexers supply the left extension from the register.
@@ -363,26 +368,33 @@ input gaps included. The limit is 24. Row 0 follows the same pipeline.
 ----------------
 
 The data path never stalls. The count O of outstanding beats is the number
-of accepted input beats less the number of accepted output beats. At the
-full rate O is 23. ``s_axis_tready`` is a register, and is set for the next
-clock only when all of the following hold:
+of accepted input beats less the number of output beats accepted at earlier
+edges. An output beat is counted one clock after the edge that accepts it,
+because ``m_axis_tready`` enters at the east edge and the count lives beside
+``s_axis_tready`` at the west edge, a die width away. At the full rate 23
+beats are in the block and O is 24. ``s_axis_tready`` is a register, and is
+set for the next clock only when all of the following hold:
 
 * neither reset is acting on the core logic (section 7),
 * the block is not draining the end of a stripe,
-* O after this clock is less than ``CREDIT_LIMIT`` (24),
+* O after this clock is less than ``CREDIT_LIMIT`` (25),
 * this clock does not accept the last beat of a stripe.
 
-O is therefore at most 24, and once the output has been ready for the
-pipeline depth again, at most one beat waits in the output queue, so every
-pixel keeps a latency of at most 24. The output queue holds 32 entries of
-eight pixels with their framing. With the output ready and the queue empty
-the queue is bypassed.
+During an output stall O equals the number of beats in the block, which is
+therefore at most 25. Once the output has been ready for the pipeline depth
+again, O exceeds that number by one, so at most 24 beats are in the block,
+at most one of them waits in the output queue, and every pixel keeps a
+latency of at most 24. The output queue holds 24 entries of eight pixels
+with their framing, which covers the 25 beats of a stall less the one in
+the output register. With the output ready and the queue empty the queue
+is bypassed.
 
 5.5 End of stripe and settings
 ------------------------------
 
-The accepted ``tuser[1]`` beat starts a drain. ``s_axis_tready`` stays low
-until O is 0, which is 24 clocks after that beat when the output is ready.
+The accepted last beat of a stripe starts a drain. ``s_axis_tready`` stays
+low until O is 0, which is 24 clocks after that beat when the output is
+ready, so the next stripe's first beat can be accepted 25 clocks after it.
 The block is drained when no stripe is open and O is 0.
 
 The shadow copies of ``CTRL``, ``THRESH`` and ``GAIN`` in the core domain
@@ -554,7 +566,9 @@ that completes its window is presented, and 15 to 17 clocks after
 column 255 for the tail pixels. All eight tiles receive the same
 column timing, so their pixels leave together and the output stage takes
 the framing from lane 0. ``blk_valid`` pulses with ``blk_index`` and
-``blk_conf`` in the clock that the block's last pixel is accumulated.
+``blk_conf`` in the clock that the block's last pixel is accumulated, which
+is 10 clocks after the completing column of that pixel is presented and 4
+clocks before the pixel itself.
 
 9. Registers
 ============

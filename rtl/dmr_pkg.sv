@@ -5,10 +5,10 @@
 package dmr_pkg;
 
   // Sizing
-  localparam int N_BINS       = 12;
+  localparam int N_BINS       = 6;
   localparam int CONF_SHIFT   = 16;
-  localparam int CREDIT_LIMIT = 24;
-  localparam int QUEUE_DEPTH  = 32;
+  localparam int CREDIT_LIMIT = 25;
+  localparam int QUEUE_DEPTH  = 24;
 
   // Stream geometry
   localparam int LANES      = 8;
