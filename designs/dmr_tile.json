@@ -6,6 +6,7 @@
     "rtl/tile/dmr_tile_pkg.sv",
     "rtl/tile/dmr_col_transform.sv",
     "rtl/tile/dmr_row_window.sv",
+    "rtl/tile/dmr_carry_save.sv",
     "rtl/tile/dmr_row_transform.sv",
     "rtl/tile/dmr_magnitude.sv",
     "rtl/tile/dmr_peak.sv",
