@@ -80,7 +80,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dmr_tile"
   ],
   "platform": "asap7",
   "flow": {
