@@ -4,6 +4,10 @@
 
 GATESYN       ?= gatesyn
 SYNTH_THREADS ?= 4
+SYNTH_CPUS    ?= 8-11
+
+# Each run is held to its own cores, apart from those of the layout runs
+SYNTH_RUN = taskset -c $(SYNTH_CPUS) $(GATESYN)
 
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_NLDM     = $(KIT_PLATFORM)/lib/NLDM
@@ -80,7 +84,7 @@ $$(SYNTH_DIR_$(1))/synth.v: $$(SYNTH_DIR_$(1))/inputs.sha256 | $(KIT_LIBERTY)
 	rm -rf $$(SYNTH_DIR_$(1))/stages $$(SYNTH_DIR_$(1))/hints $$@
 	printf '%s\n' $$(SYNTH_FILES_$(1)) > $$(SYNTH_DIR_$(1))/files.txt
 	rm -f $$(SYNTH_DIR_$(1))/*_without_slvt.*
-	$(GATESYN) tools/synth.tcl $$(SYNTH_WORDS_$(1)) flavours '$(SYNTH_FLAVOURS)' \
+	$(SYNTH_RUN) tools/synth.tcl $$(SYNTH_WORDS_$(1)) flavours '$(SYNTH_FLAVOURS)' \
 	  > $$(SYNTH_DIR_$(1))/synth.log 2>&1 || { tail -20 $$(SYNTH_DIR_$(1))/synth.log; exit 1; }
 	@if awk '$$$$1 == "estimate_slack_ps" { exit !($$$$2 < 0) }' $$(SYNTH_DIR_$(1))/summary.txt; then \
 	  echo "$(1): $(SYNTH_FLAVOURS) misses the clock, adding SLVT"; \
@@ -88,7 +92,7 @@ $$(SYNTH_DIR_$(1))/synth.v: $$(SYNTH_DIR_$(1))/inputs.sha256 | $(KIT_LIBERTY)
 	    mv $$(SYNTH_DIR_$(1))/$$$$file $$(SYNTH_DIR_$(1))/$$$${file%.*}_without_slvt.$$$${file##*.}; \
 	  done; \
 	  rm -rf $$(SYNTH_DIR_$(1))/stages $$(SYNTH_DIR_$(1))/hints $$@; \
-	  $(GATESYN) tools/synth.tcl $$(SYNTH_WORDS_$(1)) flavours '$(SYNTH_FLAVOURS_SLACK)' \
+	  $(SYNTH_RUN) tools/synth.tcl $$(SYNTH_WORDS_$(1)) flavours '$(SYNTH_FLAVOURS_SLACK)' \
 	    > $$(SYNTH_DIR_$(1))/synth.log 2>&1 || { tail -20 $$(SYNTH_DIR_$(1))/synth.log; exit 1; }; \
 	fi
 	@if grep -q 'SDC-002' $$(SYNTH_DIR_$(1))/synth.log; then \
