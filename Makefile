@@ -6,9 +6,10 @@ SHELL  := /bin/bash
 BUILD  := build
 LEVELS := dmr_tile souris_dmr
 
-FLOW_HOME ?= /opt/orfs/flow
-SIGNOFF   ?= signoff
-VERILATOR ?= verilator
+FLOW_HOME  ?= /opt/orfs/flow
+SIGNOFF    ?= signoff
+CHECK_CPUS ?= 8-11
+VERILATOR  ?= verilator
 
 .DEFAULT_GOAL := help
 
@@ -52,7 +53,7 @@ early: $(foreach level,$(LEVELS),$(filter %.v,$(EARLY_INPUT_$(level))))
 	    souris_dmr) input=$(EARLY_INPUT_souris_dmr) ;; \
 	  esac; \
 	  echo "early sign-off of $$level on $$input"; \
-	  $(SIGNOFF) run signoff/$$level.toml --early $$input || status=1; \
+	  taskset -c $(CHECK_CPUS) $(SIGNOFF) run signoff/$$level.toml --early $$input || status=1; \
 	done; \
 	exit $$status
 
