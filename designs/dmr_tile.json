@@ -54,7 +54,15 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=bubbles +seed=2",
+      "+test=shapes",
+      "+test=flat",
+      "+test=reset_core +seed=3",
+      "+test=reset_axil +seed=4",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=axil +seed=6"
     ]
   },
   "spec": "doc/specification.rst",
