@@ -1,0 +1,40 @@
+# ===========================================================================
+# ci.mk : continuous integration steps on a clean checkout
+# ===========================================================================
+
+CI_OUT   = $(BUILD)/ci
+KIT_LEF  = $(FLOW_HOME)/platforms/asap7/lef/*.lef
+
+HELP_TARGETS += ci checks-test floorplan-check vt-check
+HELP_ci              = every CI step in order, ending in a pass and fail count
+HELP_checks-test     = show that the own checks fail on bad inputs
+HELP_floorplan-check = hold both placed layouts to the floorplan and scan targets
+HELP_vt-check        = Vt shares of both placed layouts (SLVT at most 32%)
+
+.PHONY: ci checks-test floorplan-check vt-check
+
+checks-test:
+	python3 -m pytest -q checks
+
+floorplan-check:
+	python3 checks/floorplan_check.py tile $(BUILD)/dmr_tile/layout/placed.def --scan \
+	  --lef '$(KIT_LEF)' --flow flow/tile/*.tcl --netlist $(BUILD)/dmr_tile/synth/synth.v
+	python3 checks/floorplan_check.py top $(BUILD)/souris_dmr/layout/placed.def --scan \
+	  --lef '$(KIT_LEF)' '$(BUILD)/dmr_tile/views/dmr_tile.lef' --flow flow/top/*.tcl --netlist $(BUILD)/souris_dmr/synth/synth.v
+
+vt-check:
+	python3 checks/vt_shares.py $(BUILD)/dmr_tile/layout/placed.def $(BUILD)/souris_dmr/layout/placed.def
+
+# Each step is name=command; the tally is the last line
+ci:
+	@checks/ci_steps.sh \
+	  "model=python3 -m pytest -q model" \
+	  "checks=$(MAKE) --no-print-directory checks-test" \
+	  "lint=$(MAKE) --no-print-directory lint" \
+	  "signoff-tile=signoff run signoff/dmr_tile.toml --only lock,design,bench --out $(CI_OUT)/signoff-tile" \
+	  "signoff-top=signoff run signoff/souris_dmr.toml --only lock,design,bench --out $(CI_OUT)/signoff-top" \
+	  "synth=$(MAKE) --no-print-directory synth" \
+	  "place=$(MAKE) --no-print-directory place-tile views-tile place-top" \
+	  "early=$(MAKE) --no-print-directory early" \
+	  "floorplan=$(MAKE) --no-print-directory floorplan-check" \
+	  "vt=$(MAKE) --no-print-directory vt-check"

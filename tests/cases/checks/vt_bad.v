@@ -1,0 +1,10 @@
+// ===========================================================================
+// vt_bad.v : netlist with too many SLVT cells, for the Vt check
+// ===========================================================================
+module vt_bad (input a, input b, output y);
+  wire n1;
+  wire n2;
+  NAND2xp33_ASAP7_75t_SL u_one (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u_two (.A(n1), .Y(n2));
+  INVx1_ASAP7_75t_R u_three (.A(n2), .Y(y));
+endmodule
