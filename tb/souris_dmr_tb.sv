@@ -12,9 +12,11 @@ module souris_dmr_tb;
   // Constants
   // ===========================================================================
 
-  localparam int          CREDIT_LIMIT   = 24;
+  localparam int          CREDIT_LIMIT   = 25;
   localparam int          LATENCY_LIMIT  = 24;
-  localparam int          PIPELINE_DEPTH = 30;
+  // A stall leaves at most CREDIT_LIMIT beats in the block, and they have all left
+  // this many clocks after the output is ready again
+  localparam int          PIPELINE_DEPTH = 25;
   localparam int          MAX_ERRORS     = 20;
   localparam int          STALL_TIMEOUT  = 2000;
   localparam int          SAMPLES_GOAL   = 8000;
@@ -281,10 +283,11 @@ module souris_dmr_tb;
   bit          core_checked   = 1'b0;
   bit          axil_checked   = 1'b0;
 
-  // Stream state after the last edge
+  // Stream state after the last edge; an output beat leaves the count one edge late
   bit          stripe_open    = 1'b0;
   int          column         = 0;
   int          outstanding    = 0;
+  bit          out_uncounted  = 1'b0;
   bit          closed_last    = 1'b0;
   bit          frame_error    = 1'b0;
   logic [15:0] stripes_done   = '0;
@@ -435,8 +438,8 @@ module souris_dmr_tb;
       end else begin
         want_ready = !draining && outstanding < CREDIT_LIMIT && !closed_last;
         if (s_axis_tready !== want_ready)
-          fail($sformatf("s_axis_tready %b, expected %b (outstanding %0d, draining %b, last beat at the edge before %b)",
-                         s_axis_tready, want_ready, outstanding, draining, closed_last));
+          fail($sformatf("s_axis_tready %b, expected %b (outstanding %0d, in the block %0d, draining %b, last beat at the edge before %b)",
+                         s_axis_tready, want_ready, outstanding, expected.size(), draining, closed_last));
         if (out_waiting)
           check(m_axis_tvalid && out_beat == out_previous, "output beat changed or withdrawn before it was accepted");
         if (m_axis_tvalid && expected.size() == 0)
@@ -552,16 +555,22 @@ module souris_dmr_tb;
     if (!rst_history[0] && rst_n)
       core_release = edge_number;
     if (top_reset) begin
-      stripe_open  = 1'b0;
-      column       = 0;
-      outstanding  = 0;
-      closed_last  = 1'b0;
-      frame_error  = 1'b0;
-      stripes_done = '0;
+      stripe_open   = 1'b0;
+      column        = 0;
+      outstanding   = 0;
+      out_uncounted = 1'b0;
+      closed_last   = 1'b0;
+      frame_error   = 1'b0;
+      stripes_done  = '0;
       expected.delete();
-      core_checked = 1'b1;
-      out_waiting  = 1'b0;
+      core_checked  = 1'b1;
+      out_waiting   = 1'b0;
     end else begin
+      // Output beat of the edge before
+      if (out_uncounted)
+        outstanding--;
+      out_uncounted = 1'b0;
+
       // Output beat
       if (out_accept && core_checked) begin
         last_progress = edge_number;
@@ -569,6 +578,7 @@ module souris_dmr_tb;
           fail("output beat accepted with none outstanding");
         end else begin
           entry = expected.pop_front();
+          out_uncounted = 1'b1;
           run = runs[entry.run];
           want_framing = {entry.last, entry.first, entry.column == COLUMNS - 1};
           case (run.mode)
@@ -614,7 +624,6 @@ module souris_dmr_tb;
             end
           end
 
-          outstanding--;
           if (entry.last) begin
             stripes_done++;
             runs[entry.run].last_edge = edge_number;
@@ -649,7 +658,7 @@ module souris_dmr_tb;
             cover_cut[offset]++;
           if (edge_number == core_release + 3)
             cover_core_first++;
-          if (edge_number == last_close + 24)
+          if (edge_number == last_close + 25)
             cover_drain_exact++;
         end
         runs[runs.size() - 1].beats++;
@@ -683,8 +692,13 @@ module souris_dmr_tb;
         cover_set_clear++;
       frame_error = set_error || frame_error && !status_clear;
 
-      if (core_checked)
-        check(outstanding <= CREDIT_LIMIT, $sformatf("%0d beats outstanding", outstanding));
+      // Beats in the block
+      if (core_checked) begin
+        if (expected.size() > CREDIT_LIMIT)
+          fail($sformatf("%0d beats in the block, %0d outstanding", expected.size(), outstanding));
+        else if (m_axis_tready && edge_number - ready_since >= PIPELINE_DEPTH && expected.size() > CREDIT_LIMIT - 1)
+          fail($sformatf("%0d beats in the block with the output ready since edge %0d", expected.size(), ready_since));
+      end
     end
 
     out_waiting  = m_axis_tvalid && !m_axis_tready && !held;
@@ -1096,7 +1110,7 @@ module souris_dmr_tb;
     wait_drained();
     read_all();
     check(cover_drain_exact == 2 * (count - 1) + 1,
-          $sformatf("%0d stripe ends at E+23 and E+24, expected %0d", cover_drain_exact, 2 * (count - 1) + 1));
+          $sformatf("%0d stripe ends at E+23 and E+25, expected %0d", cover_drain_exact, 2 * (count - 1) + 1));
   endtask
 
   // Flat fields and seams, settings written during each drain
