@@ -17,6 +17,7 @@ module souris_dmr_tb;
   // A stall leaves at most CREDIT_LIMIT beats in the block, and they have all left
   // this many clocks after the output is ready again
   localparam int          PIPELINE_DEPTH = 25;
+  localparam int          DRAIN_CLOCKS   = 25;
   localparam int          MAX_ERRORS     = 20;
   localparam int          STALL_TIMEOUT  = 2000;
   localparam int          SAMPLES_GOAL   = 8000;
@@ -336,15 +337,27 @@ module souris_dmr_tb;
   int          cover_lost_axil   = 0;
   int          cover_flat_lanes  = 0;
   int          cover_bound       = 0;
+  int          cover_limit_late  = 0;
+  int          cover_limit_stall = 0;
+  int          cover_busy_lag    = 0;
+  int          cover_drain_stall[1:DRAIN_CLOCKS];
+
+  // Output handshake of the last edges, newest in bit 0 or entry 0
+  logic [1:0]  ready_history         = '1;
+  bit          stalled_previous      = 1'b0;
+  int          outstanding_before[3] = '{0, 0, 0};
 
   // Forced output stall
   longint      stall_at          = -1;
   int          stall_length      = 0;
   bit          stall_at_ends     = 1'b0;
 
-  initial
+  initial begin
     foreach (cover_cut[i])
       cover_cut[i] = 0;
+    foreach (cover_drain_stall[i])
+      cover_drain_stall[i] = 0;
+  end
 
   function automatic logic [31:0] read_register(logic [11:0] address);
     case (address[11:2])
@@ -510,6 +523,8 @@ module souris_dmr_tb;
             cover_axil_first++;
           if (s_axil_araddr[11:2] == ADDR_STATUS[11:2] && in_accept && !stripe_open && !held)
             cover_busy_start++;
+          if (s_axil_araddr[11:2] == ADDR_STATUS[11:2] && !stripe_open && expected.size() == 0 && outstanding > 0)
+            cover_busy_lag++;
         end
         if (s_axil_awvalid && s_axil_awready) begin
           aw_held    = 1'b1;
@@ -699,7 +714,26 @@ module souris_dmr_tb;
         else if (m_axis_tready && edge_number - ready_since >= PIPELINE_DEPTH && expected.size() > CREDIT_LIMIT - 1)
           fail($sformatf("%0d beats in the block with the output ready since edge %0d", expected.size(), ready_since));
       end
+
+      // One-clock stall at the edge before, with the count at or near the limit
+      if (m_axis_tready && stalled_previous && ready_history[1]) begin
+        if (outstanding_before[1] == CREDIT_LIMIT - 1 && outstanding == CREDIT_LIMIT)
+          cover_limit_late++;
+        if (outstanding_before[1] == CREDIT_LIMIT && outstanding_before[2] < CREDIT_LIMIT)
+          cover_limit_stall++;
+      end
+
+      // Stall starting in a drain
+      if (!m_axis_tready && ready_history[0] && edge_number - last_close >= 1
+          && edge_number - last_close <= DRAIN_CLOCKS)
+        cover_drain_stall[int'(edge_number - last_close)]++;
     end
+
+    outstanding_before[2] = outstanding_before[1];
+    outstanding_before[1] = outstanding_before[0];
+    outstanding_before[0] = outstanding;
+    stalled_previous = m_axis_tvalid && !m_axis_tready && !held;
+    ready_history    = {ready_history[0], m_axis_tready};
 
     out_waiting  = m_axis_tvalid && !m_axis_tready && !held;
     out_previous = out_beat;
@@ -719,17 +753,25 @@ module souris_dmr_tb;
   int stall_chance = 0;
   int stall_max    = 40;
 
+  // Edges at which m_axis_tready is planned low
+  bit stall_edges[longint];
+
+  // Decided a quarter period after the edge, so that a plan made at the edge is seen
   initial begin : sink
     int remaining;
 
     remaining = 0;
     forever begin
       @(posedge clk);
+      #(period_ns / 4.0);
       if (edge_number == stall_at)
         remaining = stall_length;
       else if (remaining == 0 && stall_chance > 0 && $urandom_range(999) < stall_chance)
         remaining = $urandom_range(stall_max, 1);
-      if (remaining > 0) begin
+      if (stall_edges.exists(edge_number + 1)) begin
+        stall_edges.delete(edge_number + 1);
+        drive.m_axis_tready = 1'b0;
+      end else if (remaining > 0) begin
         drive.m_axis_tready = 1'b0;
         remaining--;
       end else begin
@@ -737,6 +779,20 @@ module souris_dmr_tb;
       end
     end
   end
+
+  // Low and high lengths in turn from the edge after next, then time to settle
+  task automatic stall_pattern(int lengths[$]);
+    longint next;
+
+    next = edge_number + 2;
+    foreach (lengths[i]) begin
+      if (i % 2 == 0)
+        for (int j = 0; j < lengths[i]; j++)
+          stall_edges[next + j] = 1'b1;
+      next += lengths[i];
+    end
+    repeat (100) @(posedge clk);
+  endtask
 
   // ===========================================================================
   // AXI4-Lite response acceptance
@@ -1027,14 +1083,18 @@ module souris_dmr_tb;
     check(latency_worst <= LATENCY_LIMIT, $sformatf("worst latency %0d", latency_worst));
   endtask
 
-  // Output stalls anywhere and at stripe ends, input held valid
+  // Output stalls anywhere, near the credit limit and in every clock of a drain, input held valid
   task automatic run_stalls();
-    int timing;
-    int shapes;
+    int     timing;
+    int     shapes;
+    int     offsets[$];
+    int     lengths[$];
+    longint close_edge;
+    longint read_edge;
 
     timing = load_case("timing");
     shapes = load_case("shapes");
-    edge_limit = 40000;
+    edge_limit = 60000;
     exact_latency = 1'b0;
     start_up();
     write_settings(cases[timing].settings[0]);
@@ -1061,6 +1121,70 @@ module souris_dmr_tb;
     stall_chance  = 0;
     stall_at_ends = 1'b0;
     read(ADDR_STRIPES);
+
+    // Short stalls at the full rate, around the edge at which the count reaches the limit
+    fork
+      send_stripe(shapes, 2, 12);
+      begin
+        while (!(runs.size() > 0 && runs[runs.size() - 1].beats > 100 && stripe_open))
+          @(posedge clk);
+        stall_pattern('{1});
+        stall_pattern('{1, 1, 1});
+        stall_pattern('{1, 2, 1});
+        stall_pattern('{1, 3, 1});
+        stall_pattern('{1, 4, 1});
+        stall_pattern('{2, 1, 1});
+        stall_pattern('{3, 1, 1});
+        stall_pattern('{5, 1, 1});
+        stall_pattern('{30, 1, 1});
+        stall_pattern('{30, 2, 1});
+        stall_pattern('{25, 1, 25});
+        stall_pattern('{1, 1, 1, 1, 1, 1, 1, 1, 1});
+        stall_pattern('{2, 2, 2, 2, 2});
+      end
+    join
+    wait_drained();
+    check(cover_limit_late > 0, "no one-clock stall took the count to the limit one edge late");
+    check(cover_limit_stall > 0, "no one-clock stall in the clock after the count reached the limit");
+
+    // Stalls that start in every clock of a drain, back-to-back single rows
+    for (int k = 1; k <= DRAIN_CLOCKS + 1; k++) begin
+      offsets.push_back(k);
+      lengths.push_back(1);
+    end
+    for (int k = 1; k <= DRAIN_CLOCKS + 1; k++) begin
+      offsets.push_back(k);
+      lengths.push_back(3);
+    end
+    // The next stripe's first output beat is due 48 clocks after the last beat
+    offsets = {offsets, 47, 48, 49, 20, 23, 24};
+    lengths = {lengths, 1, 1, 1, 30, 30, 30};
+    read_edge = 0;
+    foreach (offsets[i]) begin
+      fork
+        send_stripe(shapes, 0, 1, i < offsets.size() - 1);
+        begin
+          if (read_edge > 0) begin
+            wait_edge(read_edge - 3);
+            read(ADDR_STATUS);
+          end
+        end
+      join
+      close_edge = edge_number;
+      for (int j = 0; j < lengths[i]; j++)
+        stall_edges[close_edge + offsets[i] + j] = 1'b1;
+
+      // STATUS one clock after the last output beat, or at the next first beat
+      read_edge = 0;
+      if (offsets[i] > DRAIN_CLOCKS - 1)
+        read_edge = close_edge + 24 + ((close_edge + 24) % 2 == 0 ? 1 : 0);
+    end
+    wait_drained();
+    read(ADDR_STRIPES);
+
+    foreach (cover_drain_stall[k])
+      check(cover_drain_stall[k] > 0, $sformatf("no stall started at drain edge %0d", k));
+    check(cover_busy_lag > 0, "STATUS never read between the last output beat and the end of the drain");
     check(latency_worst > LATENCY_LIMIT, "no stall delayed a pixel");
     check(cover_bound > beats_accepted / 2, $sformatf("latency bound checked on %0d pixels only", cover_bound));
   endtask
