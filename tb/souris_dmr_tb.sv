@@ -325,6 +325,7 @@ module souris_dmr_tb;
   bit          exact_latency  = 1'b1;
   int          latency_worst  = 0;
   int          latency_pixels = 0;
+  int          in_block_worst = 0;
 
   // Cases reached, for runs that must reach them
   int          cover_cut[-2:2];
@@ -709,6 +710,8 @@ module souris_dmr_tb;
 
       // Beats in the block
       if (core_checked) begin
+        if (expected.size() > in_block_worst)
+          in_block_worst = expected.size();
         if (expected.size() > CREDIT_LIMIT)
           fail($sformatf("%0d beats in the block, %0d outstanding", expected.size(), outstanding));
         else if (m_axis_tready && edge_number - ready_since >= PIPELINE_DEPTH && expected.size() > CREDIT_LIMIT - 1)
@@ -1185,6 +1188,7 @@ module souris_dmr_tb;
     foreach (cover_drain_stall[k])
       check(cover_drain_stall[k] > 0, $sformatf("no stall started at drain edge %0d", k));
     check(cover_busy_lag > 0, "STATUS never read between the last output beat and the end of the drain");
+    check(in_block_worst == CREDIT_LIMIT, $sformatf("at most %0d beats in the block, never the limit", in_block_worst));
     check(latency_worst > LATENCY_LIMIT, "no stall delayed a pixel");
     check(cover_bound > beats_accepted / 2, $sformatf("latency bound checked on %0d pixels only", cover_bound));
   endtask
