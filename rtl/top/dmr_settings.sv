@@ -23,6 +23,9 @@ module dmr_settings (
   output logic [15:0] stripes
 );
 
+  logic [15:0] stripes_held;
+  logic [15:0] stripes_following;
+
   // Shadows follow the registers while drained and freeze with the first beat of a stripe
   always_ff @(posedge clk) begin
     if (drained) begin
@@ -34,11 +37,21 @@ module dmr_settings (
   end
 
   // Stripe count
+  //
+  // stripe_done comes one clock after the edge that accepts the last output
+  // beat, so the register reads the held count plus that pending stripe. The
+  // value read is then the one the count would hold had it moved at that edge.
+  // The next count is kept ready, so stripe_done only selects on its way to
+  // the register clock.
+  assign stripes = stripe_done ? stripes_following : stripes_held;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stripes <= '0;
+      stripes_held      <= '0;
+      stripes_following <= 16'd1;
     end else if (stripe_done) begin
-      stripes <= stripes + 16'd1;
+      stripes_held      <= stripes_following;
+      stripes_following <= stripes_following + 16'd1;
     end
   end
 

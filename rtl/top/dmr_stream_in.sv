@@ -15,7 +15,7 @@ module dmr_stream_in
   input  logic                       s_axis_tlast,
   input  logic [1:0]                 s_axis_tuser,
 
-  input  logic                       out_accept,
+  input  logic                       out_accepted,
   input  logic                       status_clear,
 
   output logic                       s0_valid,
@@ -30,7 +30,6 @@ module dmr_stream_in
   output logic                       s0_stripe_last,
 
   output logic                       drained,
-  output logic                       stripe_done,
   output logic                       frame_error
 );
 
@@ -53,10 +52,10 @@ module dmr_stream_in
   logic [15:0]            beat_row;
   logic [WIN_ROWS-1:0]    row_bank;
 
-  logic                   stripe_open_next;
-  logic [COUNT_BITS-1:0]  outstanding_next;
-  logic                   draining_next;
-  logic                   ready_next;
+  logic [COUNT_BITS-1:0]  outstanding_kept;
+  logic [COUNT_BITS-1:0]  outstanding_taken;
+  logic                   ready_kept;
+  logic                   ready_taken;
 
   // Position of the accepted beat, from the count alone
   assign in_accept   = s_axis_tvalid && s_axis_tready;
@@ -118,23 +117,29 @@ module dmr_stream_in
   end
 
   // Outstanding beats and drain
-  assign stripe_open_next = in_accept ? !stripe_last : stripe_open;
-  assign outstanding_next = outstanding + COUNT_BITS'(in_accept) - COUNT_BITS'(out_accept);
-  assign draining_next    = !stripe_open_next && outstanding_next != '0;
-  assign ready_next       = reset_early_n && !draining_next && outstanding_next < COUNT_BITS'(CREDIT_LIMIT);
+  //
+  // Output beats count one clock after the edge that accepts them. The count
+  // and the ready are formed for both outcomes of the input handshake, which
+  // then only selects. A taken beat leaves at least one outstanding, so it
+  // drains exactly when it ends the stripe.
+  assign outstanding_kept  = outstanding - COUNT_BITS'(out_accepted);
+  assign outstanding_taken = outstanding_kept + COUNT_BITS'(1);
+  assign ready_kept        = reset_early_n && (stripe_open || outstanding_kept == '0)
+                          && outstanding_kept < COUNT_BITS'(CREDIT_LIMIT);
+  assign ready_taken       = reset_early_n && !stripe_last
+                          && outstanding_taken < COUNT_BITS'(CREDIT_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding   <= '0;
       s_axis_tready <= 1'b0;
     end else begin
-      outstanding   <= outstanding_next;
-      s_axis_tready <= ready_next;
+      outstanding   <= in_accept ? outstanding_taken : outstanding_kept;
+      s_axis_tready <= in_accept ? ready_taken : ready_kept;
     end
   end
 
-  assign drained     = !stripe_open && outstanding == '0;
-  assign stripe_done = !stripe_open && outstanding == COUNT_BITS'(1) && out_accept;
+  assign drained = !stripe_open && outstanding == '0;
 
   // Frame error, set at the edge that accepts the beat
   //

@@ -67,7 +67,7 @@ module souris_dmr
   logic                                          stripe_done;
   logic                                          frame_error;
   logic                                          status_clear;
-  logic                                          out_accept;
+  logic                                          out_accepted;
 
   // Line buffers and feeder
   logic [WIN_ROWS-1:0][LANES*PIX_BITS-1:0]       bank_data;
@@ -128,7 +128,7 @@ module souris_dmr
     .s_axis_tready     (s_axis_tready),
     .s_axis_tlast      (s_axis_tlast),
     .s_axis_tuser      (s_axis_tuser),
-    .out_accept        (out_accept),
+    .out_accepted      (out_accepted),
     .status_clear      (status_clear),
     .s0_valid          (s0_valid),
     .s0_pixels         (s0_pixels),
@@ -141,7 +141,6 @@ module souris_dmr
     .s0_first          (s0_first),
     .s0_stripe_last    (s0_stripe_last),
     .drained           (drained),
-    .stripe_done       (stripe_done),
     .frame_error       (frame_error)
   );
 
@@ -646,7 +645,8 @@ module souris_dmr
     .m_axis_tready (m_axis_tready),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tuser  (m_axis_tuser),
-    .out_accept    (out_accept)
+    .out_accepted  (out_accepted),
+    .stripe_done   (stripe_done)
   );
 
 endmodule

@@ -187,7 +187,10 @@ module tb_top;
   bit  corrupt_framing = 1'b0;
   bit  abort_stream   = 1'b0;
 
+  int  start_delay    = 0;
+
   task automatic send_stripes(int first, int last);
+    repeat (start_delay) @(negedge clk);
     for (int s = first; s <= last; s++) begin
       for (int g = beat_base[s]; g < beat_base[s + 1]; g++) begin
         int column;
@@ -452,6 +455,8 @@ module tb_top;
   // ---------------------------------------------------------------------------
 
   int  outstanding_model = 0;
+  int  in_block_model = 0;
+  bit  out_accept_before = 1'b0;
   bit  open_model = 1'b0;
   bit  ready_expected = 1'b0;
   bit  check_ready = 1'b0;
@@ -483,7 +488,8 @@ module tb_top;
     if (int'(dut.u_output.count) > QUEUE_DEPTH) begin
       fail("output queue overflow");
     end
-    outstanding_next = outstanding_model + int'(in_accept) - int'(out_accept);
+    // An output beat counts at the edge after the one that accepts it
+    outstanding_next = outstanding_model + int'(in_accept) - int'(out_accept_before);
     open_next        = in_accept ? !(s_axis_tuser[1] && column_last) : open_model;
     if (in_accept) begin
       column_model <= open_model ? (column_model + 1) % COLUMNS : 1;
@@ -495,9 +501,11 @@ module tb_top;
       outstanding_next = 0;
       open_next        = 1'b0;
     end
-    if (!open_model && outstanding_model == 1 && out_accept) begin
+    if (!open_model && in_block_model == 1 && out_accept) begin
       stripes_model <= stripes_model + 1;
     end
+    in_block_model    <= dut.reset_n ? in_block_model + int'(in_accept) - int'(out_accept) : 0;
+    out_accept_before <= dut.reset_n && out_accept;
     ready_expected    <= dut.reset_early_n && dut.reset_n && (open_next || outstanding_next == 0) && outstanding_next < CREDIT_LIMIT;
     outstanding_model <= outstanding_next;
     open_model        <= open_next;
@@ -532,6 +540,9 @@ module tb_top;
   int          read_edge = -10;
   logic [31:0] read_expected;
   int          axi_reads = 0;
+
+  // Reads of STATUS (0) and STRIPES (1) at edges E+22 to E+26 after a stripe's last input beat
+  int          end_reads [2][5];
 
   function automatic logic [31:0] register_value(logic [11:0] address);
     case (address[11:2])
@@ -575,6 +586,9 @@ module tb_top;
     if (arvalid && arready) begin
       read_expected = register_value(araddr);
       read_edge     = edge_count;
+      if (last_end_edge >= 0 && edge_count - last_end_edge >= 22 && edge_count - last_end_edge <= 26) begin
+        end_reads[araddr[11:2] == 10'd5][edge_count - last_end_edge - 22]++;
+      end
     end
     if (read_edge == edge_count - 2 && !rvalid) begin
       fail("rvalid did not rise in the cycle after AR");
@@ -657,8 +671,10 @@ module tb_top;
       wdata   = data;
       wstrb   = strobe;
       wvalid  = !w_done && w_wait == 0;
-      araddr  = address;
-      arvalid = !ar_done;
+      if (read) begin
+        araddr  = address;
+        arvalid = !ar_done;
+      end
       @(posedge aclk);
       aw_done = aw_done || (awvalid && awready);
       w_done  = w_done || (wvalid && wready);
@@ -669,7 +685,9 @@ module tb_top;
     #1;
     awvalid = 1'b0;
     wvalid  = 1'b0;
-    arvalid = 1'b0;
+    if (read) begin
+      arvalid = 1'b0;
+    end
     do @(posedge aclk); while (!(bvalid && bready));
     if (read) begin
       read_data = rdata;
@@ -833,8 +851,8 @@ module tb_top;
     release m_axis_tready;
     $display("full rate: %0d errors, latency worst %0d, drain gap %0d to %0d, outstanding worst %0d, smoothed values %0d (%0d not zero)",
              errors, latency_worst, drain_gap_best, drain_gap_worst, outstanding_worst, sconf_checked, sconf_nonzero);
-    if (drain_gap_best != 24 || drain_gap_worst != 24) begin
-      fail("drain gap is not 24 clocks");
+    if (drain_gap_best != 25 || drain_gap_worst != 25) begin
+      fail("drain gap is not 25 clocks");
     end
     expect_register(12'h014, 32'(stripe_count));
   endtask
@@ -859,6 +877,86 @@ module tb_top;
     stall_percent = 0;
     run_pass(0, 2);
     $display("half ready: %0d errors, outstanding worst %0d, queue worst %0d", errors, outstanding_worst, queue_worst);
+  endtask
+
+  task automatic test_long_stall();
+    // A stall longer than the block is deep, with the input at full rate,
+    // fills the queue to its last entry. It starts two beats before a row
+    // ends, so the input stops at column 255 and no pixel waits for a later
+    // column.
+    valid_percent     = 100;
+    ready_percent     = 100;
+    stall_percent     = 0;
+    exact_latency     = 1'b0;
+    check_throughput  = 1'b0;
+    outstanding_worst = 0;
+    queue_worst       = 0;
+    fork
+      run_pass(2, 2);
+      begin
+        wait (in_index > beat_base[2] + 3000 && in_index % COLUMNS == COLUMNS - 2);
+        @(negedge clk);
+        force m_axis_tready = 1'b0;
+        repeat (60) @(negedge clk);
+        release m_axis_tready;
+      end
+    join
+    $display("long stall: %0d errors, latency after 24 ready clocks %0d, outstanding worst %0d, queue worst %0d",
+             errors, latency_worst_ready, outstanding_worst, queue_worst);
+    if (outstanding_worst != CREDIT_LIMIT || queue_worst != QUEUE_DEPTH) begin
+      fail("the stall did not fill the credit count and the queue");
+    end
+    if (latency_worst_ready > 24) begin
+      fail("latency above 24 once the output has been ready");
+    end
+  endtask
+
+  // STATUS and STRIPES read without pause over back-to-back stripes at full
+  // rate, so that reads meet the edges at which BUSY and STRIPES change
+  bit poll_registers = 1'b0;
+  bit poll_busy      = 1'b0;
+
+  initial begin
+    logic [31:0] data;
+    bit          read_stripes;
+    read_stripes = 1'b0;
+    forever begin
+      wait (poll_registers);
+      poll_busy = 1'b1;
+      while (poll_registers) begin
+        repeat ($urandom_range(2)) @(posedge aclk);
+        axi_read(read_stripes ? 12'h014 : 12'h010, data);
+        read_stripes = $urandom_range(1);
+      end
+      poll_busy = 1'b0;
+    end
+  end
+
+  task automatic test_register_timing();
+    valid_percent    = 100;
+    ready_percent    = 100;
+    stall_percent    = 0;
+    exact_latency    = 1'b1;
+    check_throughput = 1'b1;
+    force m_axis_tready = 1'b1;
+    for (int pass = 0; pass < 16; pass++) begin
+      start_delay    = pass % 2;
+      poll_registers = 1'b1;
+      run_pass(0, 1);
+      poll_registers = 1'b0;
+      wait (!poll_busy);
+    end
+    release m_axis_tready;
+    start_delay      = 0;
+    exact_latency    = 1'b0;
+    check_throughput = 1'b0;
+
+    // STRIPES moves at E+23 and BUSY falls at E+24, so a read at the next edge sees each change
+    $display("register timing: %0d errors, STATUS reads at E+22 to E+26 %p, STRIPES reads %p",
+             errors, end_reads[0], end_reads[1]);
+    if (end_reads[0][2] == 0 || end_reads[0][3] == 0 || end_reads[1][1] == 0 || end_reads[1][2] == 0) begin
+      fail("no read at the edges at which BUSY and STRIPES change");
+    end
   endtask
 
   task automatic test_frame_error();
@@ -1008,6 +1106,8 @@ module tb_top;
     test_registers();
     test_full_rate();
     test_stalls();
+    test_long_stall();
+    test_register_timing();
     test_frame_error();
     test_core_reset();
     test_register_reset();
