@@ -15,7 +15,7 @@ module dmr_conf_store
   input  logic [15:0]             s0_row,
   input  logic                    block_enable,
 
-  input  logic                    blk_valid,
+  input  logic [LANES-1:0]        blk_valid,
   input  logic [2:0]              blk_index,
   input  logic [LANES-1:0][31:0]  blk_conf,
 
@@ -48,9 +48,13 @@ module dmr_conf_store
   logic [2:0]              present_block;
   logic                    present_slot;
 
+  logic [LANES-1:0][31:0]  captured_conf;
+  logic                    captured_valid;
+  logic [2:0]              captured_index;
+
   logic                    arrival_odd;
   logic [1:0]              arrival_count;
-  logic                    capture_clock;
+  logic                    lower_clock;
   logic [LANES-1:0][31:0]  lower_conf;
   logic                    vertical_busy;
   logic [2:0]              vertical_lane;
@@ -83,13 +87,27 @@ module dmr_conf_store
   logic [31:0]             return_lower;
   logic [63:0]             read_data;
 
+  logic                    result_valid;
+  read_kind_t              result_kind;
+  logic [6:0]              result_target;
+  logic                    result_first;
+  logic [31:0]             result_lower;
+  logic [63:0]             result_data;
+
   logic [31:0]             upper_conf;
   logic [31:0]             upper_used;
   logic [31:0]             left_conf;
   logic [31:0]             centre_conf;
 
   logic                    write_request;
-  logic [63:0]             write_request_data;
+  logic                    tap_valid;
+  logic [31:0]             tap_before;
+  logic [31:0]             tap_centre;
+  logic [31:0]             tap_after;
+  logic [6:0]              tap_target;
+  logic                    tap_high;
+  logic                    tap_low;
+
   logic                    write_enable;
   logic [6:0]              write_address;
   logic [63:0]             write_data;
@@ -131,26 +149,58 @@ module dmr_conf_store
   // Block arrival and vertical pass
   // ---------------------------------------------------------------------------
 
+  // Capture at each tile's pins, then one more register beside the macro,
+  // because the tiles' block results come from across the die
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_capture
+    logic        capture_clock;
+    logic [31:0] conf;
+
+    dmr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (blk_valid[lane]),
+      .scan_en     (scan_en),
+      .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      conf <= blk_conf[lane];
+    end
+
+    assign captured_conf[lane] = conf;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      captured_valid <= 1'b0;
+    end else begin
+      captured_valid <= blk_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    captured_index <= blk_index;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n || (s0_valid && s0_first)) begin
       arrival_odd   <= 1'b0;
       arrival_count <= '0;
-    end else if (blk_valid && blk_index == 3'(BLOCKS - 1)) begin
+    end else if (captured_valid && captured_index == 3'(BLOCKS - 1)) begin
       arrival_odd   <= !arrival_odd;
       arrival_count <= arrival_count == 2'd2 ? 2'd2 : arrival_count + 2'd1;
     end
   end
 
-  dmr_clock_gate u_capture_gate (
+  dmr_clock_gate u_lower_gate (
     .clk         (clk),
-    .enable      (blk_valid),
+    .enable      (captured_valid),
     .scan_en     (scan_en),
-    .gated_clock (capture_clock)
+    .gated_clock (lower_clock)
   );
 
-  always_ff @(posedge capture_clock) begin
-    lower_conf      <= blk_conf;
-    vertical_block  <= blk_index;
+  always_ff @(posedge lower_clock) begin
+    lower_conf      <= captured_conf;
+    vertical_block  <= captured_index;
     vertical_slot   <= arrival_odd;
     vertical_first  <= arrival_count == 2'd0;
     vertical_second <= arrival_count == 2'd1;
@@ -160,7 +210,7 @@ module dmr_conf_store
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       vertical_busy <= 1'b0;
-    end else if (blk_valid) begin
+    end else if (captured_valid) begin
       vertical_busy <= 1'b1;
     end else if (!present_busy && vertical_middle && vertical_lane == 3'(LANES - 1)) begin
       vertical_busy <= 1'b0;
@@ -168,7 +218,7 @@ module dmr_conf_store
   end
 
   always_ff @(posedge clk) begin
-    if (blk_valid) begin
+    if (captured_valid) begin
       vertical_lane   <= '0;
       vertical_middle <= 1'b0;
     end else if (!present_busy && vertical_busy) begin
@@ -266,55 +316,89 @@ module dmr_conf_store
   );
 
   // ---------------------------------------------------------------------------
-  // Returned data
+  // Returned data, registered at the macro before any use
   // ---------------------------------------------------------------------------
 
-  assign sconf_value = read_data[63:32];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      sconf_load[lane] = return_valid && return_kind == READ_SCONF && return_lane == 3'(lane);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+      sconf_load   <= '0;
+    end else begin
+      result_valid <= return_valid;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sconf_load[lane] <= return_valid && return_kind == READ_SCONF && return_lane == 3'(lane);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (return_valid && return_kind == READ_UPPER) begin
-      upper_conf <= read_data[31:0];
+    if (return_valid) begin
+      result_kind   <= return_kind;
+      result_target <= return_target;
+      result_first  <= return_first;
+      result_lower  <= return_lower;
+      result_data   <= read_data;
+    end
+  end
+
+  assign sconf_value = result_data[63:32];
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result_kind == READ_UPPER) begin
+      upper_conf <= result_data[31:0];
     end
   end
 
   // The second block row has no R_{J-2} and takes R_{J-1} in its place
-  assign upper_used = vertical_second ? read_data[31:0] : upper_conf;
+  assign upper_used = vertical_second ? result_data[31:0] : upper_conf;
 
   always_ff @(posedge clk) begin
-    if (return_valid && return_kind == READ_HORIZONTAL) begin
-      left_conf   <= return_first ? read_data[63:32] : centre_conf;
-      centre_conf <= read_data[63:32];
+    if (result_valid && result_kind == READ_HORIZONTAL) begin
+      left_conf   <= result_first ? result_data[63:32] : centre_conf;
+      centre_conf <= result_data[63:32];
     end
   end
 
   // One write for each middle read and each horizontal read after the first
-  assign write_request = return_valid
-                      && (return_kind == READ_MIDDLE || (return_kind == READ_HORIZONTAL && !return_first));
-  assign write_request_data = return_kind == READ_MIDDLE
-                            ? {smooth(upper_used, read_data[31:0], return_lower), return_lower}
-                            : {smooth(left_conf, centre_conf, read_data[63:32]), 32'd0};
+  assign write_request = result_valid
+                      && (result_kind == READ_MIDDLE || (result_kind == READ_HORIZONTAL && !result_first));
 
+  // Taps of the smoothing, vertical or horizontal
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_enable <= 1'b0;
+      tap_valid <= 1'b0;
     end else begin
-      write_enable <= write_request;
+      tap_valid <= write_request;
     end
   end
 
   // The first block row writes R_0 alone
   always_ff @(posedge clk) begin
     if (write_request) begin
-      write_address <= return_target;
-      write_data    <= write_request_data;
-      write_high    <= return_kind == READ_HORIZONTAL || !vertical_first;
-      write_low     <= return_kind == READ_MIDDLE;
+      tap_before <= result_kind == READ_MIDDLE ? upper_used : left_conf;
+      tap_centre <= result_kind == READ_MIDDLE ? result_data[31:0] : centre_conf;
+      tap_after  <= result_kind == READ_MIDDLE ? result_lower : result_data[63:32];
+      tap_target <= result_target;
+      tap_high   <= result_kind == READ_HORIZONTAL || !vertical_first;
+      tap_low    <= result_kind == READ_MIDDLE;
+    end
+  end
+
+  // Bits 31 to 0 carry R_J from the lower tap, and the mask drops them in the horizontal pass
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= tap_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap_valid) begin
+      write_address <= tap_target;
+      write_data    <= {smooth(tap_before, tap_centre, tap_after), tap_after};
+      write_high    <= tap_high;
+      write_low     <= tap_low;
     end
   end
 

@@ -623,7 +623,7 @@ module souris_dmr
     .s0_column    (s0_column),
     .s0_row       (s0_row),
     .block_enable (ctl_block_enable),
-    .blk_valid    (blk_valid[0]),
+    .blk_valid    (blk_valid),
     .blk_index    (blk_index[0]),
     .blk_conf     (blk_conf),
     .sconf_load   (sconf_load),

@@ -6,12 +6,11 @@
 
 // Unread by design: the four upper bits of each stream container, the top's
 // own scan inputs (chains are stitched after the floorplan), the framing and
-// block timing of lanes 1 to 7 (lane 0 carries them), and the AXI4-Lite
+// block index of lanes 1 to 7 (lane 0 carries them), and the AXI4-Lite
 // address and data bits that no register uses
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/souris_dmr.sv" -match "*'scan_in'[3:0]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/souris_dmr.sv" -match "*'s_axis_tdata'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/souris_dmr.sv" -match "*'pix_*'[7:1]*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/souris_dmr.sv" -match "*'blk_valid'[7:1]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/souris_dmr.sv" -match "*'blk_index'[23:3]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dmr_registers.sv" -match "*'s_axil_awaddr'[1:0]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dmr_registers.sv" -match "*'s_axil_araddr'[1:0]*"
@@ -21,8 +20,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dmr_registers.sv" -match "*'s_axil_w
 // The package also serves the tile
 lint_off -rule UNUSEDPARAM -file "*rtl/dmr_pkg.sv"
 
-// blk_valid enables the capture clock gate, whose model holds the enable in a latch
+// Clock-gate enables that are also read by flops, since the gate's model
+// holds the enable in a latch
 lint_off -rule SYNCASYNCNET -file "*rtl/top/souris_dmr.sv" -match "*blk_valid*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/dmr_conf_store.sv" -match "*captured_valid*"
 
 // Stand-in tile
 lint_off -file "*dmr_tile_stub.sv" -match "*"

@@ -959,6 +959,14 @@ module tb_top;
     end
   endtask
 
+  // The confidence macro never reads and writes one entry in the same clock
+  always @(posedge clk) begin
+    if (dut.u_conf_store.read_enable && dut.u_conf_store.write_enable
+        && dut.u_conf_store.read_address == dut.u_conf_store.write_address) begin
+      fail($sformatf("confidence entry %h read and written in one clock", dut.u_conf_store.read_address));
+    end
+  end
+
   task automatic test_frame_error();
     // Frame error set and cleared
     ready_percent = 100;
