@@ -37,6 +37,7 @@ module dmr_stream_in
 
   logic                   stripe_open;
   logic [7:0]             column;
+  logic [7:0]             address;
   logic [15:0]            row;
   logic [COUNT_BITS-1:0]  outstanding;
   logic                   frame_error_event;
@@ -49,6 +50,7 @@ module dmr_stream_in
   logic                   stripe_last;
   logic                   framing_error;
   logic [7:0]             beat_column;
+  logic [7:0]             beat_address;
   logic [15:0]            beat_row;
   logic [WIN_ROWS-1:0]    row_bank;
 
@@ -91,6 +93,16 @@ module dmr_stream_in
     end
   end
 
+  // The bank addresses and column positions count on their own copy, so
+  // that the column used by the framing check stays beside the ports
+  assign beat_address = first_beat ? 8'd0 : address;
+
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      address <= beat_address + 8'd1;
+    end
+  end
+
   // Input register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -105,7 +117,7 @@ module dmr_stream_in
       for (int lane = 0; lane < LANES; lane++) begin
         s0_pixels[lane*PIX_BITS +: PIX_BITS] <= s_axis_tdata[lane*16 +: PIX_BITS];
       end
-      s0_column      <= beat_column;
+      s0_column      <= beat_address;
       s0_row         <= beat_row;
       s0_write_bank  <= first_beat ? WIN_ROWS'(1) : row_bank;
       s0_row_early   <= first_beat || row < 16'(WIN_ROWS - 1);
