@@ -103,18 +103,19 @@ as input samples accepted per 1,000 clocks over the body of a stripe, and the
 specification's minimum is 8,000.
 
 The data path never stalls. A corrected beat that reaches the output while
-``m_axis_tready`` is low waits in an output queue of 32 entries, and the
+``m_axis_tready`` is low waits in an output queue of 24 entries, and the
 input is paused in its place. The count O of outstanding beats is the number
-of accepted input beats less the number of accepted output beats, and it is
-23 at the full rate. ``s_axis_tready`` is a register. It is high in the cycle
+of accepted input beats less the number of output beats accepted at earlier
+edges, so an output beat is counted one clock after the edge that accepts
+it. At the full rate 23 beats are in the block and O is 24. ``s_axis_tready`` is a register. It is high in the cycle
 after edge t only when all of the following held at edge t:
 
 * ``rst_n`` was not holding the stream ports (section 4.1),
 * the block was not draining the end of a stripe (section 2.3),
-* O after edge t was less than ``CREDIT_LIMIT`` (24),
+* O after edge t was less than ``CREDIT_LIMIT`` (25),
 * edge t did not accept the last beat of a stripe.
 
-O is therefore never more than 24, and the queue never overflows.
+No more than 25 beats are ever in the block, and the queue never overflows.
 ``m_axis_tvalid`` is high only while a complete corrected beat is offered,
 and ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` hold until that
 beat is accepted. With ``m_axis_tready`` high and the queue empty the queue is
@@ -126,8 +127,8 @@ bypassed and adds no clock.
 The last beat of a stripe (``tuser[1]`` at column 255), accepted at edge E,
 closes the stripe and starts a drain, during which ``s_axis_tready`` stays low
 until O is 0. With ``m_axis_tready`` high, the stripe's last output beat is
-accepted at edge E+23 and the first beat of the next stripe can be accepted
-at edge E+24. The block is drained when no stripe is open and O is 0.
+accepted at edge E+23, O reaches 0 at edge E+24, and the first beat of the
+next stripe can be accepted at edge E+25. The block is drained when no stripe is open and O is 0.
 ``STATUS.BUSY`` reads 1 whenever the block is not drained, and ``STRIPES``
 counts up at the edge that accepts the last output beat of a stripe.
 
@@ -167,10 +168,10 @@ same pipeline although it leaves raw.
 
 The specification's limit is 24 clocks for every pixel. While
 ``m_axis_tready`` is low, pixels wait in the output queue and their latency
-grows with the stall. A pixel whose window's last sample is accepted while
-``m_axis_tready`` is then high in every cycle until the pixel's own beat is
-accepted still has a latency of at most 24. O is at most 24 when that sample
-is accepted, so no more than 23 beats leave ahead of the pixel's beat. The
+grows with the stall. Once ``m_axis_tready`` has been high for 25 clocks, which is the pipeline
+depth of the count, at most 24 beats are in the block and at most one waits
+in the queue, so every pixel whose beat is accepted from then on while
+``m_axis_tready`` stays high has a latency of at most 24. The
 stage budget behind these figures is in section 5.3 of the specification.
 
 2.5 Malformed framing
@@ -402,7 +403,7 @@ the ports.
    | Configuration changes between back-to-back   | The next stripe uses the last value written before the edge that   |
    | stripes                                      | accepts its first beat. Writes for it can be made at any time      |
    |                                              | after the earlier stripe's first beat was accepted, because that   |
-   |                                              | stripe holds its shadows, and the drain adds at least 24 clocks.   |
+   |                                              | stripe holds its shadows, and the drain adds at least 25 clocks.   |
    +----------------------------------------------+--------------------------------------------------------------------+
    | ``STATUS.FRAME_ERR`` set by the stream at    | The set wins and the bit reads 1. A write at a later edge clears   |
    | the edge at which a write of 1 to bit 1 of   | it. A write of 0 to bit 1, or with ``wstrb[0]`` low, leaves it.    |

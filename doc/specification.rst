@@ -382,7 +382,7 @@ set for the next clock only when all of the following hold:
 
 During an output stall O equals the number of beats in the block, which is
 therefore at most 25. Once the output has been ready for the pipeline depth
-again, O exceeds that number by one, so at most 24 beats are in the block,
+of 25 clocks again, O exceeds that number by one, so at most 24 beats are in the block,
 at most one of them waits in the output queue, and every pixel keeps a
 latency of at most 24. The output queue holds 24 entries of eight pixels
 with their framing, which covers the 25 beats of a stall less the one in
