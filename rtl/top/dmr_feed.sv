@@ -10,8 +10,9 @@ module dmr_feed
 
   input  logic                                    s0_valid,
   input  logic [7:0]                              s0_column,
-  input  logic [2:0]                              s0_row_low,
-  input  logic                                    s0_row_early,
+  input  logic [WIN_ROWS-1:0]                     s0_row_bank,
+  input  logic [WIN_ROWS-2:0]                     s0_above,
+  input  logic                                    s0_row_odd,
   input  logic                                    s0_row0,
   input  logic                                    s0_brow_last,
   input  logic                                    s0_first,
@@ -32,13 +33,11 @@ module dmr_feed
   output logic [1:0][31:0]                        sconf_data
 );
 
-  // Only odd slots can take the incoming row, in rows 0 and 1
-  localparam int ODD_SLOTS = (WIN_ROWS - 1) / 2;
-
   logic                                           s1_valid;
   logic [7:0]                                     s1_column;
-  logic [2:0]                                     s1_row_low;
-  logic                                           s1_row_early;
+  logic [WIN_ROWS-1:0]                            s1_row_bank;
+  logic [WIN_ROWS-2:0]                            s1_above;
+  logic                                           s1_row_odd;
   logic                                           s1_row0;
   logic                                           s1_brow_last;
   logic                                           s1_first;
@@ -51,8 +50,8 @@ module dmr_feed
   logic                                           s2_brow_last;
   logic                                           s2_stripe_last;
   logic [1:0][PIX_BITS-1:0]                       s2_pixels;
-  logic [WIN_ROWS-2:0][WIN_ROWS-1:0]              s2_select;
-  logic [ODD_SLOTS-1:0]                           s2_incoming;
+  logic [1:0][WIN_ROWS-2:0][WIN_ROWS-1:0]         s2_select;
+  logic [1:0]                                     s2_incoming;
 
   logic                                           s3_valid;
   logic [7:0]                                     s3_column;
@@ -62,7 +61,6 @@ module dmr_feed
   logic [1:0][WIN_ROWS-1:0][PIX_BITS-1:0]         s3_window;
 
   logic [WIN_ROWS-2:0][WIN_ROWS-1:0]              select_next;
-  logic [ODD_SLOTS-1:0]                           incoming_next;
   logic [1:0][WIN_ROWS-1:0][PIX_BITS-1:0]         window_next;
 
   // Stage 1, beside the bank address registers
@@ -77,8 +75,9 @@ module dmr_feed
   always_ff @(posedge clk) begin
     if (s0_valid) begin
       s1_column      <= s0_column;
-      s1_row_low     <= s0_row_low;
-      s1_row_early   <= s0_row_early;
+      s1_row_bank    <= s0_row_bank;
+      s1_above       <= s0_above;
+      s1_row_odd     <= s0_row_odd;
       s1_row0        <= s0_row0;
       s1_brow_last   <= s0_brow_last;
       s1_first       <= s0_first;
@@ -88,24 +87,21 @@ module dmr_feed
   end
 
   // Slot sources for row r: slot y holds row q = r-7+y, or row (q mod 2) when q < 0
+  //
+  // Bank q mod 8 is the row's bank turned by y+1. Above the stripe, odd
+  // slots hold row r mod 2, which in rows 0 and 1 (slot 5 above) is still
+  // arriving, and even slots hold the other row of the pair.
   always_comb begin
-    incoming_next = '0;
     for (int y = 0; y < WIN_ROWS - 1; y++) begin
-      logic [2:0] bank;
-      logic       above_stripe;
-      logic       parity;
-
-      bank         = s1_row_low + 3'(y + 1);
-      above_stripe = s1_row_early && int'(s1_row_low) + y < WIN_ROWS - 1;
-      parity       = s1_row_low[0] ^ 1'(y + 1);
-
-      select_next[y] = '0;
-      if (!above_stripe) begin
-        select_next[y][bank] = 1'b1;
-      end else if (s1_row_low[2:1] == 2'b00 && parity == s1_row_low[0]) begin
-        incoming_next[y/2] = 1'b1;
+      for (int bank = 0; bank < WIN_ROWS; bank++) begin
+        select_next[y][bank] = !s1_above[y] && s1_row_bank[(bank - y - 1) & (WIN_ROWS - 1)];
+      end
+      if (y % 2 == 1) begin
+        select_next[y][0] = select_next[y][0] || (s1_above[y] && !s1_above[WIN_ROWS-3] && !s1_row_odd);
+        select_next[y][1] = select_next[y][1] || (s1_above[y] && !s1_above[WIN_ROWS-3] && s1_row_odd);
       end else begin
-        select_next[y][3'(parity)] = 1'b1;
+        select_next[y][0] = select_next[y][0] || (s1_above[y] && s1_row_odd);
+        select_next[y][1] = select_next[y][1] || (s1_above[y] && !s1_row_odd);
       end
     end
   end
@@ -126,8 +122,16 @@ module dmr_feed
       s2_brow_last   <= s1_brow_last;
       s2_stripe_last <= s1_stripe_last;
       s2_pixels      <= s1_pixels;
-      s2_select      <= select_next;
-      s2_incoming    <= incoming_next;
+    end
+  end
+
+  // One copy of the selects beside each tile's multiplexers
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      for (int tile = 0; tile < 2; tile++) begin
+        s2_select[tile]   <= select_next;
+        s2_incoming[tile] <= s1_above[WIN_ROWS-3];
+      end
     end
   end
 
@@ -135,9 +139,9 @@ module dmr_feed
   always_comb begin
     for (int tile = 0; tile < 2; tile++) begin
       for (int y = 0; y < WIN_ROWS - 1; y++) begin
-        window_next[tile][y] = y % 2 == 1 && s2_incoming[y/2] ? s2_pixels[tile] : '0;
+        window_next[tile][y] = y % 2 == 1 && s2_incoming[tile] ? s2_pixels[tile] : '0;
         for (int bank = 0; bank < WIN_ROWS; bank++) begin
-          window_next[tile][y] = window_next[tile][y] | (s2_select[y][bank] ? bank_pixels[bank][tile] : '0);
+          window_next[tile][y] = window_next[tile][y] | (s2_select[tile][y][bank] ? bank_pixels[bank][tile] : '0);
         end
       end
       window_next[tile][WIN_ROWS-1] = s2_pixels[tile];

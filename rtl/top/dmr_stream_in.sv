@@ -23,7 +23,7 @@ module dmr_stream_in
   output logic [7:0]                 s0_column,
   output logic [15:0]                s0_row,
   output logic [WIN_ROWS-1:0]        s0_write_bank,
-  output logic                       s0_row_early,
+  output logic [WIN_ROWS-2:0]        s0_above,
   output logic                       s0_row0,
   output logic                       s0_brow_last,
   output logic                       s0_first,
@@ -53,6 +53,7 @@ module dmr_stream_in
   logic [7:0]             beat_address;
   logic [15:0]            beat_row;
   logic [WIN_ROWS-1:0]    row_bank;
+  logic [WIN_ROWS-2:0]    row_above;
 
   logic [COUNT_BITS-1:0]  outstanding_kept;
   logic [COUNT_BITS-1:0]  outstanding_taken;
@@ -70,6 +71,13 @@ module dmr_stream_in
   always_comb begin
     row_bank = '0;
     row_bank[row[2:0]] = 1'b1;
+  end
+
+  // Window slot y lies above the stripe while the row is at most 6 - y
+  always_comb begin
+    for (int y = 0; y < WIN_ROWS - 1; y++) begin
+      row_above[y] = row <= 16'(WIN_ROWS - 2 - y);
+    end
   end
 
   // Framing checks
@@ -120,7 +128,7 @@ module dmr_stream_in
       s0_column      <= beat_address;
       s0_row         <= beat_row;
       s0_write_bank  <= first_beat ? WIN_ROWS'(1) : row_bank;
-      s0_row_early   <= first_beat || row < 16'(WIN_ROWS - 1);
+      s0_above       <= first_beat ? '1 : row_above;
       s0_row0        <= first_beat || row == 16'd0;
       s0_brow_last   <= !first_beat && row[4:0] == 5'(BLOCK_SIZE - 1);
       s0_first       <= first_beat;

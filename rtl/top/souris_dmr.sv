@@ -58,7 +58,7 @@ module souris_dmr
   logic [7:0]                                    s0_column;
   logic [15:0]                                   s0_row;
   logic [WIN_ROWS-1:0]                           s0_write_bank;
-  logic                                          s0_row_early;
+  logic [WIN_ROWS-2:0]                           s0_above;
   logic                                          s0_row0;
   logic                                          s0_brow_last;
   logic                                          s0_first;
@@ -135,7 +135,7 @@ module souris_dmr
     .s0_column         (s0_column),
     .s0_row            (s0_row),
     .s0_write_bank     (s0_write_bank),
-    .s0_row_early      (s0_row_early),
+    .s0_above          (s0_above),
     .s0_row0           (s0_row0),
     .s0_brow_last      (s0_brow_last),
     .s0_first          (s0_first),
@@ -304,8 +304,9 @@ module souris_dmr
     .reset_n         (reset_n),
     .s0_valid        (s0_valid),
     .s0_column       (s0_column),
-    .s0_row_low      (s0_row[2:0]),
-    .s0_row_early    (s0_row_early),
+    .s0_row_bank     (s0_write_bank),
+    .s0_above        (s0_above),
+    .s0_row_odd      (s0_row[0]),
     .s0_row0         (s0_row0),
     .s0_brow_last    (s0_brow_last),
     .s0_first        (s0_first),
@@ -328,8 +329,9 @@ module souris_dmr
     .reset_n         (reset_n),
     .s0_valid        (s0_valid),
     .s0_column       (s0_column),
-    .s0_row_low      (s0_row[2:0]),
-    .s0_row_early    (s0_row_early),
+    .s0_row_bank     (s0_write_bank),
+    .s0_above        (s0_above),
+    .s0_row_odd      (s0_row[0]),
     .s0_row0         (s0_row0),
     .s0_brow_last    (s0_brow_last),
     .s0_first        (s0_first),
@@ -352,8 +354,9 @@ module souris_dmr
     .reset_n         (reset_n),
     .s0_valid        (s0_valid),
     .s0_column       (s0_column),
-    .s0_row_low      (s0_row[2:0]),
-    .s0_row_early    (s0_row_early),
+    .s0_row_bank     (s0_write_bank),
+    .s0_above        (s0_above),
+    .s0_row_odd      (s0_row[0]),
     .s0_row0         (s0_row0),
     .s0_brow_last    (s0_brow_last),
     .s0_first        (s0_first),
@@ -376,8 +379,9 @@ module souris_dmr
     .reset_n         (reset_n),
     .s0_valid        (s0_valid),
     .s0_column       (s0_column),
-    .s0_row_low      (s0_row[2:0]),
-    .s0_row_early    (s0_row_early),
+    .s0_row_bank     (s0_write_bank),
+    .s0_above        (s0_above),
+    .s0_row_odd      (s0_row[0]),
     .s0_row0         (s0_row0),
     .s0_brow_last    (s0_brow_last),
     .s0_first        (s0_first),
