@@ -239,14 +239,14 @@ every response is OKAY.
 ----------------
 
 The registers are listed below. The ``ID`` value shown is for the planned
-``N_BINS`` of 12.
+``N_BINS`` of 6.
 
 .. table:: Register map
 
    ======  ===========  ======  ===========
    Offset  Register     Access  Reset value
    ======  ===========  ======  ===========
-   0x000   ``ID``       RO      0x444D_520C
+   0x000   ``ID``       RO      0x444D_5206
    0x004   ``CTRL``     RW      0x0000_0003
    0x008   ``THRESH``   RW      0x0000_0010
    0x00C   ``GAIN``     RW      0x0000_0010
@@ -263,7 +263,7 @@ writes.
    Register     Bits   Field          Access  Reset     Meaning
    ===========  =====  =============  ======  ========  ==========================================================
    ``ID``       31:8   block code     RO      0x444D52  Identifies the block
-   ``ID``       7:0    ``N_BINS``     RO      0x0C      Bins evaluated per pixel
+   ``ID``       7:0    ``N_BINS``     RO      0x06      Bins evaluated per pixel
    ``CTRL``     0      ``ENABLE``     RW      1         0 forces the blend weight to 0, so every pixel leaves raw
    ``CTRL``     1      ``BLOCK_EN``   RW      1         0 gives every block a smoothed confidence of 0
    ``THRESH``   7:0    threshold T    RW      0x10      Subtracted from the effective confidence
