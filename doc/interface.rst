@@ -238,7 +238,7 @@ every response is OKAY.
 3.2 Register map
 ----------------
 
-The registers are listed below. The ``ID`` value shown is for the planned
+The registers are listed below. The ``ID`` value shown is for the chosen
 ``N_BINS`` of 6.
 
 .. table:: Register map
