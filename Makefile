@@ -64,6 +64,10 @@ early: $(foreach level,$(LEVELS),$(filter %.v,$(EARLY_INPUT_$(level))))
 
 LINT_DIR = $(BUILD)/lint
 
+# The RTL's own waivers, each with its reason, kept beside the unit benches
+LINT_WAIVERS_TILE = tests/unit/tile/lint.vlt
+LINT_WAIVERS_TOP  = tests/unit/tile/lint.vlt tests/unit/top/lint.vlt
+
 .PHONY: lint lint-files lint-verilator
 lint: lint-files lint-verilator
 
@@ -79,9 +83,9 @@ lint-verilator:
 	@mkdir -p $(LINT_DIR)
 	@printf '%s\n' '`verilator_config' 'lint_off -file "*/rtl/cells/*"' 'lint_off -file "*/rtl/macros/*"' \
 	  > $(LINT_DIR)/models.vlt
-	$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module dmr_tile $(LINT_DIR)/models.vlt \
+	$(VERILATOR) --lint-only -Wall --top-module dmr_tile $(LINT_DIR)/models.vlt $(LINT_WAIVERS_TILE) \
 	  $(LINT_MODELS) $(call design_files,designs/dmr_tile.json)
-	$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module souris_dmr $(LINT_DIR)/models.vlt \
+	$(VERILATOR) --lint-only -Wall --top-module souris_dmr $(LINT_DIR)/models.vlt $(LINT_WAIVERS_TOP) \
 	  $(LINT_MODELS) $(call design_files,design.json)
 
 # ---------------------------------------------------------------------------
