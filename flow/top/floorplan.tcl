@@ -107,9 +107,12 @@ for {set column 0} {$column < 4} {incr column} {
 # ---------------------------------------------------------------------------
 
 # Every SRAM has its pins on its west edge. Bank n is its fakeram_256x64
-# turned MY, a slice of 8 um for its registers, and its fakeram7_256x32 at
-# R0, so that both pin edges face the slice.
-set slice_width 8.0
+# turned MY, a slice for its registers, and its fakeram7_256x32 at R0, so
+# that both pin edges face the slice. The slice also holds the rotation of
+# the tile column above it and the buffers of the lanes that pass, so it
+# is 12 um, not the 8 um of the bank registers alone; the ends give up the
+# room.
+set slice_width 12.0
 set ram_low  [$db findMaster fakeram_256x64]
 set ram_high [$db findMaster fakeram7_256x32]
 set regfile  [$db findMaster fakeregfile_128x64]
@@ -186,7 +189,12 @@ proc make_fence {name boxes insts} {
 }
 
 # Bank slices. A flat netlist names only the registers after their unit,
-# so a gate joins the bank whose registers are its only named neighbours.
+# so an unnamed gate joins a bank when all its named neighbours are that
+# bank's. Registers of other units never join: the feeder's and stream
+# input's row registers, locked in a far slice, had cost 150 ps.
+proc unit_name {inst} {
+  return [regexp {^u_[a-z_0-9]+[./\\]} [$inst getName]]
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [regexp {^u_bank_([0-7])[./\\]} [$inst getName] whole bank]} {
     set member($inst) $bank
@@ -195,10 +203,11 @@ foreach inst [$block getInsts] {
 for {set round 0} {$round < 3} {incr round} {
   set joined {}
   foreach inst [$block getInsts] {
-    if {[info exists member($inst)] || [[$inst getMaster] isBlock]} {
+    if {[info exists member($inst)] || [[$inst getMaster] isBlock] || [unit_name $inst]} {
       continue
     }
     set banks {}
+    set foreign 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
@@ -206,12 +215,19 @@ for {set round 0} {$round < 3} {incr round} {
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {[info exists member($neighbour)] && $member($neighbour) ni $banks} {
-          lappend banks $member($neighbour)
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[info exists member($neighbour)]} {
+          if {$member($neighbour) ni $banks} {
+            lappend banks $member($neighbour)
+          }
+        } elseif {[unit_name $neighbour]} {
+          set foreign 1
         }
       }
     }
-    if {[llength $banks] == 1} {
+    if {[llength $banks] == 1 && !$foreign} {
       lappend joined $inst [lindex $banks 0]
     }
   }
@@ -220,7 +236,10 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-set halo 1.08
+# The bank's registers take the middle 3 um of the slice, about 40% full;
+# both sides stay open to the rotation and to buffers.
+set halo 0.54
+set bank_fence_width 3.024
 set ram_top [expr {$ram_bottom + $ram_height}]
 for {set bank 0} {$bank < 8} {incr bank} {
   set insts {}
@@ -229,8 +248,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
       lappend insts $inst
     }
   }
-  make_fence bank_$bank [list [list [expr {$slice_left($bank) + $halo}] $ram_bottom \
-                                    [expr {$slice_right($bank) - $halo}] $ram_top]] $insts
+  set middle [expr {($slice_left($bank) + $slice_right($bank)) / 2}]
+  set left [snap [expr {$middle - $bank_fence_width / 2}] 0.054]
+  make_fence bank_$bank [list [list $left $ram_bottom [expr {$left + $bank_fence_width}] $ram_top]] $insts
 }
 
 # Transport registers: a register whose output reaches the pins of exactly
@@ -273,8 +293,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each fence spans its tile's transport pins and the strip of rows between
-# the SRAMs and that tile.
+# Each fence spans its tile's transport pins and the nine rows next to that
+# tile, two of them under the tile's halo, about 40% full; the rows nearer
+# the SRAMs stay open to buffers along the spine.
+set transport_depth 2.43
 for {set tile_index 0} {$tile_index < 8} {incr tile_index} {
   set name u_tile_$tile_index
   if {![info exists transport($name)]} {
@@ -284,9 +306,9 @@ for {set tile_index 0} {$tile_index < 8} {incr tile_index} {
   set left  [expr {max([lindex $xs 0] - 2.0, 0)}]
   set right [expr {min([lindex $xs end] + 2.0, $die_width)}]
   if {$tile_index < 4} {
-    set box [list $left [expr {$ram_top + $halo}] $right $spine_top]
+    set box [list $left [expr {$spine_top - $transport_depth}] $right $spine_top]
   } else {
-    set box [list $left $spine_bottom $right [expr {$ram_bottom - $halo}]]
+    set box [list $left $spine_bottom $right [expr {$spine_bottom + $transport_depth}]]
   }
   make_fence transport_$tile_index [list $box] $transport($name)
 }
@@ -295,6 +317,7 @@ for {set tile_index 0} {$tile_index < 8} {incr tile_index} {
 # Taps
 # ---------------------------------------------------------------------------
 
+# A halo of ten sites keeps the SRAM pin edges clear for their M4 escapes
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y 0.54
 
