@@ -5,13 +5,18 @@
 CI_OUT   = $(BUILD)/ci
 KIT_LEF  = $(FLOW_HOME)/platforms/asap7/lef/*.lef
 
-HELP_TARGETS += ci checks-test floorplan-check vt-check
+HELP_TARGETS += ci checks-test floorplan-check vt-check slack-check
 HELP_ci              = every CI step in order, ending in a pass and fail count
 HELP_checks-test     = show that the own checks fail on bad inputs
 HELP_floorplan-check = hold both placed layouts to the floorplan and scan targets
 HELP_vt-check        = Vt shares of both placed layouts (SLVT at most 32%)
+HELP_slack-check     = placement slack of both levels, unless listed as pending
 
-.PHONY: ci checks-test floorplan-check vt-check
+.PHONY: ci checks-test floorplan-check vt-check slack-check
+
+slack-check:
+	python3 checks/slack_check.py place_dmr_tile_wns=$(BUILD)/dmr_tile/layout/3_place.log \
+	  place_souris_dmr_wns=$(BUILD)/souris_dmr/layout/3_place.log
 
 checks-test:
 	python3 -m pytest -q checks
@@ -37,4 +42,5 @@ ci:
 	  "place=$(MAKE) --no-print-directory place-tile views-tile place-top" \
 	  "early=$(MAKE) --no-print-directory early" \
 	  "floorplan=$(MAKE) --no-print-directory floorplan-check" \
-	  "vt=$(MAKE) --no-print-directory vt-check"
+	  "vt=$(MAKE) --no-print-directory vt-check" \
+	  "slack=$(MAKE) --no-print-directory slack-check"

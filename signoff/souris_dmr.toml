@@ -105,13 +105,13 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "dmr_tile"
-lef  = "build/dmr_tile/layout/views/dmr_tile.lef"
+lef  = "build/dmr_tile/views/dmr_tile.lef"
 gds  = "build/dmr_tile/layout/final.gds"
 
 [macro.lib]
-slow    = "build/dmr_tile/layout/views/dmr_tile_slow.lib"
-typical = "build/dmr_tile/layout/views/dmr_tile_typical.lib"
-fast    = "build/dmr_tile/layout/views/dmr_tile_fast.lib"
+slow    = "build/dmr_tile/views/dmr_tile_slow.lib"
+typical = "build/dmr_tile/views/dmr_tile_typical.lib"
+fast    = "build/dmr_tile/views/dmr_tile_fast.lib"
 
 # ---------------------------------------------------------------------------
 # Scan
