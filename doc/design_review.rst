@@ -41,29 +41,29 @@ covers each one.
    |     | colour at a lane edge (columns -4 to   |          | stripe edge. Specification, section  | a moire pattern across lane      |
    |     | -1 of an RGGB row all take R), halves  |          | 4.2.                                 | seams, bit-exact, no correction  |
    |     | the horizontal Nyquist sum and leaves  |          |                                      | of a flat field at any column).  |
-   |     | a seam every 256 pixels.               |          |                                      | Planned.                         |
+   |     | a seam every 256 pixels.               |          |                                      | Passes.                          |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 3   | Shadows loaded with the next stripe's  | Serious  | The block drains between stripes,    | ``axil`` (back-to-back stripes,  |
    |     | first beat change the settings of      |          | and the shadows are held from a      | each with its own configuration, |
-   |     | about 18 columns of the old stripe     |          | stripe's first beat until its last   | against the model). Planned.     |
+   |     | about 18 columns of the old stripe     |          | stripe's first beat until its last   | against the model). Passes.      |
    |     | still in the tiles.                    |          | pixel has left. Specification,       |                                  |
    |     |                                        |          | section 5.5, with finding 14.        |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 4   | With about 25 beats in flight and a    | Serious  | ``s_axis_tready`` counts beats in    | ``stalls`` (stalls of 1 to 40    |
    |     | 32-entry queue, a 7-clock output stall |          | flight and queued against            | clocks, 24-clock bound asserted  |
    |     | leaves a standing backlog of 7 beats,  |          | ``CREDIT_LIMIT``, so the input       | again once the output is ready). |
-   |     | and every later pixel of the stripe    |          | pauses and the queue drains.         | Planned.                         |
+   |     | and every later pixel of the stripe    |          | pauses and the queue drains.         | Passes.                          |
    |     | takes 27 to 30 clocks.                 |          | Specification, section 5.4.          |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 5   | The end-of-stripe flush had no flow    | Serious  | The flush is removed with finding 1, | ``stalls`` (stalls placed at     |
    |     | control, and a 40-clock output stall   |          | so every column enters through the   | stripe ends, every pixel counted |
-   |     | during it overflowed the queue and     |          | credited input. Specification,       | by the scoreboard). Planned.     |
+   |     | during it overflowed the queue and     |          | credited input. Specification,       | by the scoreboard). Passes.      |
    |     | lost pixels.                           |          | section 4.1.                         |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 6   | A row stage that shifts every clock    | Serious  | The row stage shifts on valid        | ``bubbles`` (random gaps, gaps   |
    |     | puts a hole in the windows of pixels   |          | columns and finishes the row end     | after ``tlast`` included,        |
    |     | 98 to 104 after a bubble at column     |          | without waiting for input. The form  | bit-exact, bound asserted per    |
-   |     | 100. Shifting only on valid columns    |          | first planned is replaced by finding | pixel). Planned.                 |
+   |     | 100. Shifting only on valid columns    |          | first planned is replaced by finding | pixel). Passes.                  |
    |     | makes pixels 253 to 255 wait for the   |          | 13. Specification, section 5.2.      |                                  |
    |     | next row, 25 to 27 clocks after a      |          |                                      |                                  |
    |     | 4-clock gap that follows ``tlast``.    |          |                                      |                                  |
@@ -72,25 +72,25 @@ covers each one.
    |     | one beat of the next stripe can be     |          | from the ports into the              | (``s_axis_tvalid`` held high     |
    |     | accepted in the clock after the last   |          | ``s_axis_tready`` register.          | across stripe ends, no beat      |
    |     | beat of a stripe.                      |          | Specification, section 5.4.          | accepted during a drain).        |
-   |     |                                        |          |                                      | Planned.                         |
+   |     |                                        |          |                                      | Passes.                          |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 8   | All pins of a line-buffer macro are on | Serious  | Each bank is its ``fakeram_256x64``  | Top placement and global route   |
    |     | one M4 side edge and M1 to M4 are      |          | (MY), an 8 um bank slice and its     | (no overflow at the macro pin    |
    |     | blocked, so only 10 of the 17 pin      |          | ``fakeram7_256x32`` (R0), with both  | edges), floorplan check in CI    |
-   |     | edges faced logic and 856 pins had no  |          | pin edges facing the slice. The      | (macro orientations). Planned.   |
+   |     | edges faced logic and 856 pins had no  |          | pin edges facing the slice. The      | (macro orientations). Open.      |
    |     | channel.                               |          | two-port macro faces the east-end    |                                  |
    |     |                                        |          | logic. Floorplan.                    |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 9   | No reading of the top outline gave 62% | Serious  | Top utilization is the top's own     | Floorplan check in CI            |
    |     | (41%, 48%, 69% and 82% were found),    |          | cells and its macros over the spine. | (utilization at each level).     |
-   |     | and 62% on cells alone needs a spine   |          | Spine about 51 um, tiles about 94 um | Planned.                         |
+   |     | and 62% on cells alone needs a spine   |          | Spine about 51 um, tiles about 94 um | Open.                            |
    |     | lower than the 42 um macros.           |          | by 69 um, die about 402 um by 201    |                                  |
    |     |                                        |          | um, re-derived from measured areas   |                                  |
    |     |                                        |          | at RTL freeze. Floorplan.            |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 10  | Rows in the 23 um M6 band left to the  | Serious  | Widened M5 straps in the band. The   | Tile sign-off ``ir`` with the    |
    |     | top are fed along stock M5 straps from |          | split of 2.25% at the top and 0.75%  | band in place, per-level drop in |
-   |     | one side, which drops about 0.74% at   |          | in the tile is the specification's,  | the run record. Planned.         |
+   |     | one side, which drops about 0.74% at   |          | in the tile is the specification's,  | the run record. Not run.         |
    |     | 1.6 W/mm2 and 0.9% to 1.2% at the      |          | and its derivation from computed     |                                  |
    |     | tile's likely density, the tile's      |          | drops is still to be added. Power    |                                  |
    |     | whole share.                           |          | plan.                                |                                  |
@@ -98,7 +98,7 @@ covers each one.
    | 11  | Lane k's first block needs lane k-1's  | Minor    | Smoothed block row J is applied in   | ``workload`` over at least eight |
    |     | last block of the previous block row,  |          | block row J+3. The two-port macro    | block rows against the model,    |
    |     | which finishes one pixel before block  |          | gets the project's own model with    | sign-off ``macros`` check on the |
-   |     | row J+2 starts, so smoothed row J      |          | the LEF's pins. Specification,       | model's pins. Planned.           |
+   |     | row J+2 starts, so smoothed row J      |          | the LEF's pins. Specification,       | model's pins. Partly.            |
    |     | cannot be applied in J+2. The kit's    |          | sections 4.7 and 6.                  |                                  |
    |     | ``fakeregfile_128x64`` model is        |          |                                      |                                  |
    |     | single-port and ORs its writes.        |          |                                      |                                  |
@@ -106,26 +106,26 @@ covers each one.
    | 12  | Row 0 of every stripe needs row 1,     | Serious  | Row 0 is not processed. It leaves    | ``shapes`` (a one-row stripe     |
    |     | because the period-2 rule maps rows    |          | raw and adds a confidence of 0 to    | leaves raw) and the bit-exact    |
    |     | -1, -3, -5 and -7 to row 1, which      |          | its blocks. Specification, section   | check of row 0 in every run.     |
-   |     | arrives 256 clocks later. Row 0 misses |          | 4.2.                                 | Planned.                         |
+   |     | arrives 256 clocks later. Row 0 misses |          | 4.2.                                 | Passes.                          |
    |     | the 24-clock bound.                    |          |                                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 13  | With the three row-end steps taken in  | Serious  | At column 255 a tail register takes  | ``bubbles`` (gaps just after a   |
    |     | the main shift register, an input gap  |          | the last seven columns and supplies  | row start and just after         |
-   |     | just after the next row starts leaves  |          | pixels 253 to 255. The main register | ``tlast``). Planned.             |
+   |     | just after the next row starts leaves  |          | pixels 253 to 255. The main register | ``tlast``). Passes.              |
    |     | columns of both rows in the register   |          | shifts only on valid columns.        |                                  |
    |     | and corrupts the row-stage window.     |          | Specification, section 5.2.          |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 14  | Shadows that load only at the end of a | Serious  | The shadows follow the register file | ``axil`` (writes completing      |
    |     | drain miss a write that completes      |          | while the block is drained, after    | before, at and after that edge   |
    |     | after the drain and before the next    |          | either reset too, and are held from  | and during the drain) and        |
-   |     | stripe. A reset ends no drain, so      |          | the edge that accepts the first      | ``resets``. Planned.             |
+   |     | stripe. A reset ends no drain, so      |          | the edge that accepts the first      | ``resets``. Passes.              |
    |     | after it they miss every write up to   |          | beat. Specification, section 5.5.    |                                  |
    |     | the end of the next drain.             |          |                                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 15  | The crossing between ``clk`` and       | Serious  | At most 20 ps of skew between the    | Sign-off setup and hold of the   |
    |     | ``s_axil_aclk`` has no allowance for   |          | clock ports, stated for integration  | top at SS and FF with the        |
    |     | skew between the two clock ports on    |          | and added to the uncertainty of      | crossing uncertainty in the      |
-   |     | the chip, so a short crossing path     |          | every path between the two clocks,   | constraints. Planned.            |
+   |     | the chip, so a short crossing path     |          | every path between the two clocks,   | constraints. Not run.            |
    |     | that meets hold with the 8 ps          |          | setup and hold, in both directions.  |                                  |
    |     | uncertainty can fail once the ports    |          | Specification, section 7.1.          |                                  |
    |     | are skewed.                            |          |                                      |                                  |
@@ -134,6 +134,13 @@ covers each one.
 3. Status
 =========
 
-No run in the last column has been made yet. The testbench and the layout
-flow are being written, so every entry there is planned. The table is updated
-with each run's result when it has run.
+The testbench runs named in the table were run on the RTL at six bins, and
+all nine passed (``workload``, ``stalls``, ``bubbles``, ``shapes``,
+``flat``, the three reset runs and ``axil``). The workload run gave 8,000
+samples per 1,000 clocks and a worst latency of 23 clocks. Runs marked
+Passes are those. The floorplan check passes the macro orientations, the
+tile's utilization and the channels. The top's global route still overflows
+and its spine is at 56.5% against 62%, so findings 8 and 9 are open (run
+records R02 and R03). The tile's IR drop and the sign-off timing of the
+crossing have not been run. The sign-off ``macros`` check of finding 11 has
+not been run either.
