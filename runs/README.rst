@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. README.rst : table of layout and synthesis runs
+.. ===========================================================================
+
+====================
+Souris-DMR run table
+====================
+
+1. Runs
+=======
+
+Every run that decided something is listed below, failed ones too, with the
+record that holds its paths, diagnosis and fix. Slacks are setup at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps uncertainty. Hold is not
+timed before the clock tree, and detailed routing has not been run, so the
+hold and DRC columns are empty. Area is the synthesized cell area.
+
+.. table:: Runs
+
+   ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
+   Record  Level   N_BINS      Stage        WNS (ps)   TNS (ns)  Hold  Overflow  DRC   Area (um2)
+   ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
+   R01     tile    4 to 16     synthesis    met        0         --    --        --    see R01
+   R02     tile    12          placement    +12        0         --    0         --    7,817
+   R02     top     12          placement    -199       -7.9      --    15,500    --    3,241
+   R03     tile    6           placement    0          0         --    0         --    5,014
+   R03     top     6           placement    -275       -21.2     --    83,720    --    3,242
+   ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
+
+The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst`` and
+``r03_place_six_bins.rst``. R02 ran on scratch netlists from the project's
+synthesis rules. R03 ran from the committed build rules with the RTL of
+commit 8bdc924 and its successors up to the flow changes of R03.
