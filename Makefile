@@ -89,6 +89,17 @@ lint-verilator:
 	  $(LINT_MODELS) $(call design_files,design.json)
 
 # ---------------------------------------------------------------------------
+# Picture for the README
+# ---------------------------------------------------------------------------
+
+# Scaled from the top's placed layout picture; committed as doc/layout.png
+.PHONY: picture
+HELP_TARGETS += picture
+HELP_picture = scale the top's layout picture into doc/layout.png
+picture: $(BUILD)/souris_dmr/layout.png
+	magick $< -resize 800x doc/layout.png
+
+# ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
 
