@@ -61,6 +61,11 @@ The package ``dmr_pkg`` holds the sizing parameter and the fixed tables.
    ``QUEUE_DEPTH``   24     Output queue entries
    ================  =====  ===================================================
 
+``N_BINS`` was set from the tile's trial synthesis at the slow corner, with
+the RTL meeting 714 ps: 22,548 cells at 4 bins, 32,254 at 6, 35,874 at 7,
+53,595 at 12 and 59,901 at 16. Six bins come nearest the estimate of 34,000
+cells (the project's synthesis then gave 34,042), and the order of the bin table keeps every orientation present.
+
 3. Stream format
 ================
 
@@ -90,14 +95,10 @@ The block takes malformed framing as counted and records it in the sticky
 * a first beat of a stripe without ``tuser[0]``,
 * a ``tuser[0]`` beat while a stripe is open (taken as the next column),
 * a beat whose ``tlast`` differs from (column = 255),
-* a ``tuser[1]`` beat that is not at column 255 (the stripe goes on). The
-output uses the same framing, and its beat n carries pixel column n of the
-eight lanes.
+* a ``tuser[1]`` beat that is not at column 255 (the stripe goes on).
 
-``N_BINS`` was set from the tile's trial synthesis at the slow corner, with
-the RTL meeting 714 ps: 22,548 cells at 4 bins, 32,254 at 6, 35,874 at 7,
-53,595 at 12 and 59,901 at 16. Six bins come nearest the estimate of 34,000
-cells, and the order of the bin table keeps every orientation present.
+The output uses the same framing, and its beat n carries pixel column n of
+the eight lanes.
 
 4. Pixel processing
 ===================
@@ -198,13 +199,15 @@ With P[y][x] the window samples, the transform of bin i is the exact integer
 with the complex product taken in full. The sum is separable: a column stage
 forms G(v, x) = sum over y of A(v, y) P[y][x] for each vertical index in use,
 and a row stage forms F = sum over x of A(u, x) G(v, x). No intermediate
-result is rounded or truncated. The bounds are |Re G|, |Im G| < 2^21 and
-|Re F|, |Im F| < 2^30, so signed widths of 22 and 31 bits hold every value.
+result is rounded or truncated. The real and imaginary parts of G stay
+below 2^21 in magnitude and those of F below 2^30, so signed widths of 22
+and 31 bits hold every value.
 
 4.5 Magnitude and confidence
 ----------------------------
 
-For each bin, with a = |Re F| and b = |Im F|,
+For each bin, with a and b the magnitudes of the real and imaginary parts
+of F,
 
    M(i) = max(a, b) + floor(3 min(a, b) / 8).
 
@@ -446,9 +449,11 @@ one block row J is:
    reads and 64 writes per block row, in free read cycles.
 
 The first arrival of a stripe (J = 0) writes R_0 alone, and the second
-(J = 1) takes R_0 for R_{-1}. A read and a write never meet on one entry in
-the same cycle, because each pass writes only the entry that it read one or
-more cycles before. The peak read load is 24 reads in 32 clocks,
+(J = 1) takes R_0 for R_{-1}. The tiles' block results are captured in
+registers at their pins, the vertical pass starts two clocks after
+``blk_valid``, and each write reaches the macro four clocks after its read.
+A read and a write never meet on one entry in the same cycle, because each
+pass writes only the entry that it read four clocks before. The peak read load is 24 reads in 32 clocks,
 and the write load 8, so the two-port macro never stalls the data path.
 
 7. Clocks and resets
@@ -607,3 +612,66 @@ ports, chains 0 to 3 are the top's own and chains 4+8k to 11+8k belong to
 tile k. Scan is inserted after the floorplan, and the RTL carries the scan
 ports with outputs tied low. A chain that crosses from one clock tree to the
 other gets a lockup latch. In the functional mode ``scan_en`` is 0.
+
+11. Floorplan
+=============
+
+The outlines follow from the synthesized areas of run R03 (run table in
+``runs/``). The tile's 34,042 cells take 5,013.5 um2, which at 68% needs a
+core of 7,372 um2. The core is 98.93 um wide and 74.52 um tall, on a grid of
+0.432 um (sites of 0.054 um meet M5 tracks of 0.048 um) and 0.54 um (two
+rows), with the aspect that lets four tiles and five channels fill a 2:1
+die.
+
+The die carries four tiles above and four below the spine, with 5 um
+channels between tiles and to the die edge. The spine holds the sixteen
+line-buffer macros (42 um tall) in one row with a 4.5 um strip of rows along
+each tile row for the transport registers, so it is 51 um tall whatever the
+top's utilization gives. The die is therefore 421.2 um by 210.6 um. The
+lower row is mirrored about the x axis, so every tile presents its pin edge
+to the spine.
+
+.. table:: Outlines
+
+   ==============  ==========  ===========  ==========
+   Item            Width (um)  Height (um)  Area (um2)
+   ==============  ==========  ===========  ==========
+   Tile core       98.93       74.52        7,372
+   Spine           421.2       50.22        21,153
+   Die             421.2       210.6        88,705
+   ==============  ==========  ===========  ==========
+
+The top's 18,191 cells (3,242 um2) and 17 macros (8,708 um2) fill 56.5% of
+the spine, against the 62% planned from 30,000 cells. A spine low enough for
+62% would be lower than the macros, so the outline keeps the 51 um spine and
+the figure is an open item.
+
+Each bank is its ``fakeram_256x64`` (MY), a bank slice of about 8 um and its
+``fakeram7_256x32`` (R0), with both pin edges facing the slice. The bank row
+is centred on the die, because every feeder reads all eight banks. The
+two-port macro stands R0 at the east end with its pins towards the
+confidence store and output stage. Stream pins are on the west (input) and
+east (output) edges, and the AXI4-Lite, clock, reset and scan pins on the
+south edge.
+
+The tile routes on M1 to M6 and leaves 391 of its 1,172 M6 tracks, a band
+25 um deep along its spine edge, to the top. The top routes on M1 to M7.
+
+12. Power and clock structure
+=============================
+
+The tile's grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um, with its power pins on M6. Rows in the band are fed along M5 from
+one side only, so the 37 M5 straps under the band are widened to 0.6 um. The
+top's grid adds M7 straps of 0.544 um at a 10.8 um pitch and an M8 and M9
+mesh of 1.6 um straps at a 21.6 um pitch, stacked down to the tiles' M6 pins
+and to the spine's own straps, with M5 straps over the SRAMs. The 3% static
+drop per rail is split into 2.25% at the top and 0.75% in the tile. The bump
+pitch and the computed drops behind that split have not been derived yet,
+because no IR analysis with a measured power has been run.
+
+``clk`` enters at the south centre. The tile's clock tree and the top's
+trunk along the spine, with a tap under each tile column feeding the two
+tile clock pins, the feeder slices and the SRAMs of that region, are not
+built yet. ``s_axil_aclk`` gets a small tree at the east end, balanced
+against ``clk`` at the shadow registers.
