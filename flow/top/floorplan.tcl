@@ -124,14 +124,16 @@ set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
 set bank_pitch [snap [expr {$low_width + $slice_width + $high_width}] 0.432]
 set ram_bottom [snap [expr {$spine_bottom + ($spine_height - $ram_height) / 2}] 2.16]
 
-# Every feeder takes its lane from all eight banks and every tile column
-# has one, so the bank row is centred on the die: the farthest bank is then
-# as far from column 0 as from column 3. The ends are left unfenced: the
-# stream's input registers settle west of the row by their pins, and the
-# confidence store, register file and output stage east of it. A fence on
-# the stream input also pulled its row and column counters, which address
-# every bank, to the west end, and cost 170 ps at placement.
-set west_end [snap [expr {($die_width - 8 * $bank_pitch) / 2}] 0.432]
+# The ends share the spine left by the bank row one to two: the west end
+# holds only the stream input and column 0's rotation, while the east end
+# holds the confidence store, register file and output queue. With the row
+# centred the west end stayed under 10% full and the output queue spilled
+# into the slices under column 3, pushing that column's rotation west. The
+# ends are left unfenced: the stream's input registers settle west of the
+# row by their pins, and the east units east of it. A fence on the stream
+# input also pulled its row and column counters, which address every bank,
+# to the west end, and cost 170 ps at placement.
+set west_end [snap [expr {($die_width - 8 * $bank_pitch) / 3}] 0.432]
 set bank_row_end [expr {$west_end + 8 * $bank_pitch}]
 puts [format "spine: west end %.2f um, banks %.2f to %.2f um, east end %.2f um" \
         $west_end $west_end $bank_row_end [expr {$die_width - $bank_row_end}]]

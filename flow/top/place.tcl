@@ -74,4 +74,6 @@ puts [format "utilization: netlist cells %.1f um2 and SRAMs %.1f um2 over the sp
 report_cell_mix $block $spine_area
 report_slack $build/place_paths.rpt
 
+# The report is written only when the route overflows
+file delete -force $build/place_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $build/place_congestion.rpt
