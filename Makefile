@@ -33,6 +33,7 @@ LINT_MODELS = $(wildcard rtl/cells/*.v) $(wildcard rtl/macros/*.v)
 include tools/synth.mk
 -include tools/pnr.mk
 -include tb/bench.mk
+-include tools/sim.mk
 -include checks/ci.mk
 
 # ---------------------------------------------------------------------------
