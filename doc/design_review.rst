@@ -75,9 +75,9 @@ covers each one.
    |     |                                        |          |                                      | Passes.                          |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 8   | All pins of a line-buffer macro are on | Serious  | Each bank is its ``fakeram_256x64``  | Top placement and global route   |
-   |     | one M4 side edge and M1 to M4 are      |          | (MY), an 8 um bank slice and its     | (no overflow at the macro pin    |
+   |     | one M4 side edge and M1 to M4 are      |          | (MY), a 12 um bank slice and its     | (no overflow at the macro pin    |
    |     | blocked, so only 10 of the 17 pin      |          | ``fakeram7_256x32`` (R0), with both  | edges), floorplan check in CI    |
-   |     | edges faced logic and 856 pins had no  |          | pin edges facing the slice. The      | (macro orientations). Open.      |
+   |     | edges faced logic and 856 pins had no  |          | pin edges facing the slice. The      | (macro orientations). Passes.    |
    |     | channel.                               |          | two-port macro faces the east-end    |                                  |
    |     |                                        |          | logic. Floorplan.                    |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
@@ -139,8 +139,8 @@ all nine passed (``workload``, ``stalls``, ``bubbles``, ``shapes``,
 ``flat``, the three reset runs and ``axil``). The workload run gave 8,000
 samples per 1,000 clocks and a worst latency of 23 clocks. Runs marked
 Passes are those. The floorplan check passes the macro orientations, the
-tile's utilization and the channels. The top's global route still overflows
-and its spine is at 56.5% against 62%, so findings 8 and 9 are open (run
-records R02 and R03). The tile's IR drop and the sign-off timing of the
+tile's utilization and the channels, and the top's global route after
+placement has no overflow at the macro pin edges or elsewhere (run record
+R04). The top's spine is at 56.5% against 62%, so finding 9 is open. The tile's IR drop and the sign-off timing of the
 crossing have not been run. The sign-off ``macros`` check of finding 11 has
 not been run either.

@@ -646,9 +646,15 @@ the spine, against the 62% planned from 30,000 cells. A spine low enough for
 62% would be lower than the macros, so the outline keeps the 51 um spine and
 the figure is an open item.
 
-Each bank is its ``fakeram_256x64`` (MY), a bank slice of about 8 um and its
-``fakeram7_256x32`` (R0), with both pin edges facing the slice. The bank row
-is centred on the die, because every feeder reads all eight banks. The
+Each bank is its ``fakeram_256x64`` (MY), a bank slice of 12 um and its
+``fakeram7_256x32`` (R0), with both pin edges facing the slice. The slice's
+own registers are fenced in its middle 3 um, about 40% full, and the rows of
+about 3.9 um on either side take the rotation of the tile column above and
+its buffers. The SRAMs keep a halo of 0.54 um for the taps. The bank row runs
+from 41.5 um to 338.7 um, so the spine's ends split the rest one to two: the
+west end holds the stream input, and the longer east end the confidence
+store, register file and the 24-entry output queue. Each tile's transport
+registers are fenced in the nine rows of the spine strip next to its pins. The
 two-port macro stands R0 at the east end with its pins towards the
 confidence store and output stage. Stream pins are on the west (input) and
 east (output) edges, and the AXI4-Lite, clock, reset and scan pins on the

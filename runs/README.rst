@@ -25,9 +25,10 @@ hold and DRC columns are empty. Area is the synthesized cell area.
    R02     top     12          placement    -199       -7.9      --    15,500    --    3,241
    R03     tile    6           placement    0          0         --    0         --    5,014
    R03     top     6           placement    -275       -21.2     --    83,720    --    3,242
+   R04     top     6           placement    +39        0         --    0         --    3,242
    ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
 
-The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst`` and
-``r03_place_six_bins.rst``. R02 ran on scratch netlists from the project's
-synthesis rules. R03 ran from the committed build rules with the RTL of
-commit 8bdc924 and its successors up to the flow changes of R03.
+The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
+``r03_place_six_bins.rst`` and ``r04_top_spine_room.rst``. R02 ran on scratch netlists from the project's
+synthesis rules. R03 and R04 ran from the committed build rules with the RTL of
+commit 8bdc924, R04 with the top floorplan of commit 740dd42.

@@ -16,13 +16,12 @@ tiles `dmr_tile`, one per 256-pixel lane.
 
 ![Top-level placement](doc/layout.png)
 
-The picture is the top after placement (run R03), scaled by `make picture`.
+The picture is the top after placement (run R04), scaled by `make picture`.
 
 ## Targets and results
 
-The figures below come from the runs of the RTL and flow at commit 8bdc924
-and the flow commits that followed it up to this README (records in
-`runs/`). Nothing has been detail-routed or signed off yet.
+The figures below come from the runs of the RTL at commit 8bdc924 with the
+top floorplan of commit 740dd42 (records R01 to R04 in `runs/`). Nothing has been detail-routed or signed off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,13 +29,13 @@ and the flow commits that followed it up to this README (records in
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
 | Bench runs, bit-exact against the model | all pass | 9 of 9 | `make bench` |
 | Core clock at placement, tile | 714 ps | met (WNS 0) | R03 |
-| Core clock at placement, top | 714 ps, WNS no worse than -36 ps | WNS -275 ps, open | R03 |
+| Core clock at placement, top | 714 ps, WNS no worse than -36 ps | met (WNS +39 ps), no global-route overflow | R04 |
 | Tile cells | about 34,000 | 34,042 synthesized, `N_BINS` 6 | R01, R03 |
 | Top own cells | about 30,000 | 18,191 synthesized | R03 |
 | Starting utilization, tile | 68% | 68.3% | R03 |
 | Starting utilization, top spine | 62% | 56.5%, open | R03 |
 | Die | 2:1, channels at most 10 um | 421.2 x 210.6 um, channels 5.1 um | R03 |
-| SLVT share | at most 32% of cells | tile 5.1%, top 16.6% at placement | R03 |
+| SLVT share | at most 32% of cells | tile 5.1%, top 11.3% at placement | R03, R04 |
 | RVT share after recovery | at least 35% | not yet (ECO not run) | |
 | Static IR drop | 0.75% tile, 2.25% top | not yet measured | |
 | Sign-off | SIGNOFF PASS at every level | not run beyond the early checks | |
@@ -46,14 +45,14 @@ and the flow commits that followed it up to this README (records in
 Closed: the specification and reference model, the full RTL of both levels
 at size, the self-checking testbench (nine runs, bit-exact, throughput and
 latency measured), constraints of both modes, synthesis of both levels, and
-the tile's floorplan, power grid, scan (8 chains) and placement at 714 ps.
+the floorplan, power grid, scan (8 chains a tile, 4 at the top) and
+placement of both levels at 714 ps, with no global-route overflow.
 The early sign-off (constraints, exceptions, taps) passes on both placed
 layouts.
 
-Open: the top misses 714 ps at placement by 275 ps and overflows in global
-route, because its logic gathers at the ends of the spine instead of under
-the tile columns (R03); the top's spine utilization is 56.5% against 62%.
-Both are listed in `signoff/pending`. Clock trees, routing, GDS, the full
+Open: the top's spine utilization is 56.5% against 62%, because the top's
+own cells came to 18,191 against the estimate of 30,000 and the spine cannot
+be lower than its SRAMs (R03, listed in `signoff/pending`). Clock trees, routing, GDS, the full
 sign-off, IR drop, the Vt-recovery ECO and the hand-off views are not built
 yet. The specification, interface datasheet and review table are in `doc/`.
 
