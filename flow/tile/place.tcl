@@ -48,6 +48,10 @@ improve_placement
 check_placement
 global_connect
 
+# Every supply shape must reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $build/3_place.odb
 write_def $build/placed.def
 
