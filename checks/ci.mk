@@ -37,8 +37,8 @@ ci:
 	  "checks=$(MAKE) --no-print-directory checks-test" \
 	  "lint=$(MAKE) --no-print-directory lint" \
 	  "xreset=$(MAKE) --no-print-directory xreset xreset-bad" \
-	  "signoff-tile=signoff run signoff/dmr_tile.toml --only lock,design,bench --out $(CI_OUT)/signoff-tile" \
-	  "signoff-top=signoff run signoff/souris_dmr.toml --only lock,design,bench --out $(CI_OUT)/signoff-top" \
+	  "signoff-tile=signoff run signoff/dmr_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-tile" \
+	  "signoff-top=signoff run signoff/souris_dmr.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-top" \
 	  "synth=$(MAKE) --no-print-directory synth" \
 	  "place=$(MAKE) --no-print-directory place-tile views-tile place-top" \
 	  "early=$(MAKE) --no-print-directory early" \

@@ -11,13 +11,12 @@ Souris-DMR integration notes
 
 Souris-DMR is placed once, in the raw pipe of the ISP, between the fetch unit
 to the west and the demosaic to the east. It is a hardened block of about
-302,000 placed cells and 17 SRAM macros in ASAP7, with a core clock of
+308,000 placed cells and 17 SRAM macros in ASAP7, with a core clock of
 1.40 GHz. The top ``souris_dmr`` holds the line buffers, the feeder, the
 confidence store and the register file in an SRAM spine that runs west to east
 across the middle, with four tiles of ``dmr_tile`` above it and four below.
-The outline is a 2:1 rectangle of about 402 um by 201 um. This is a first
-estimate from 0.13 um2 per cell, and it is fixed from measured areas at RTL
-freeze. The ports and registers are specified in Souris-DMR ports and
+The outline is a 2:1 rectangle of 421.2 um by 210.6 um, derived from the
+synthesized areas (specification, section 11). It is fixed at RTL freeze. The ports and registers are specified in Souris-DMR ports and
 registers.
 
 2. Clocks

@@ -28,6 +28,7 @@ top floorplan of commit 740dd42 (records R01 to R04 in `runs/`). Nothing has bee
 | Throughput | at least 8,000 samples per 1,000 clocks | 8,000 | bench `workload` |
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
 | Bench runs, bit-exact against the model | all pass | 9 of 9 | `make bench` |
+| Mutants caught (sign-off draw) | 26 of 30 and 14 of 20 | passed at both levels, survivors in R05 | sign-off `mutants` |
 | Core clock at placement, tile | 714 ps | met (WNS 0) | R03 |
 | Core clock at placement, top | 714 ps, WNS no worse than -36 ps | met (WNS +39 ps), no global-route overflow | R04 |
 | Tile cells | about 34,000 | 34,042 synthesized, `N_BINS` 6 | R01, R03 |
@@ -63,7 +64,8 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It runs the model's self-checks, the tests of the project's own checks,
-lint, the sign-off command on the design and bench of each level, synthesis
+lint, the four-state reset check, the sign-off command on the design, bench
+and mutants of each level, synthesis
 and placement of both levels, the early sign-off, and the floorplan, Vt and
 placement-slack checks, and ends with a pass and fail count. `make help`
 lists every target.
