@@ -20,6 +20,7 @@ BENCH_RUNS ?= \
   test=bubbles,seed=2 \
   test=shapes \
   test=flat \
+  test=blockrows \
   test=reset_core,seed=3 \
   test=reset_axil,seed=4 \
   test=reset_both,seed=5,verilator+rand+reset+2,verilator+seed+5 \

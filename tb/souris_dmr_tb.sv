@@ -1257,6 +1257,25 @@ module souris_dmr_tb;
     check(cover_flat_lanes > 0, "no flat lane was checked");
   endtask
 
+  // BLOCK_EN off, then on, past row 96
+  task automatic run_blockrows();
+    int blockrows;
+
+    blockrows = load_case("blockrows");
+    edge_limit = 60000;
+    start_up();
+    foreach (cases[blockrows].rows[i]) begin
+      write_settings(cases[blockrows].settings[i]);
+      send_stripe(blockrows, i, cases[blockrows].rows[i]);
+    end
+    wait_drained();
+    read_all();
+    check(runs.size() == cases[blockrows].rows.size(), $sformatf("%0d of %0d blockrows stripes ran",
+                                                                runs.size(), cases[blockrows].rows.size()));
+    foreach (runs[i])
+      check(runs[i].beats == cases[blockrows].rows[i] * COLUMNS, $sformatf("blockrows stripe %0d incomplete", i));
+  endtask
+
   // rst_n alone in mid-traffic, at both phases of s_axil_aclk and through a register write
   task automatic run_reset_core();
     int     shapes;
@@ -1723,6 +1742,7 @@ module souris_dmr_tb;
       "bubbles":    run_bubbles();
       "shapes":     run_shapes();
       "flat":       run_flat();
+      "blockrows":  run_blockrows();
       "reset_core": run_reset_core();
       "reset_axil": run_reset_axil();
       "reset_both": run_reset_both();
