@@ -27,7 +27,7 @@ top floorplan of commit 740dd42 (records R01 to R04 in `runs/`). Nothing has bee
 |---|---|---|---|
 | Throughput | at least 8,000 samples per 1,000 clocks | 8,000 | bench `workload` |
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
-| Bench runs, bit-exact against the model | all pass | 9 of 9 | `make bench` |
+| Bench runs, bit-exact against the model | all pass | 10 of 10 | `make bench` |
 | Mutants caught (sign-off draw) | 26 of 30 and 14 of 20 | passed at both levels, survivors in R05 | sign-off `mutants` |
 | Core clock at placement, tile | 714 ps | met (WNS 0) | R03 |
 | Core clock at placement, top | 714 ps, WNS no worse than -36 ps | met (WNS +39 ps), no global-route overflow | R04 |
@@ -44,7 +44,7 @@ top floorplan of commit 740dd42 (records R01 to R04 in `runs/`). Nothing has bee
 ## Status
 
 Closed: the specification and reference model, the full RTL of both levels
-at size, the self-checking testbench (nine runs, bit-exact, throughput and
+at size, the self-checking testbench (ten runs, bit-exact, throughput and
 latency measured), constraints of both modes, synthesis of both levels, and
 the floorplan, power grid, scan (8 chains a tile, 4 at the top) and
 placement of both levels at 714 ps, with no global-route overflow.
