@@ -1,5 +1,5 @@
 # ===========================================================================
-# pnr.mk : laypnr floorplan and placement of the tile and the top
+# pnr.mk : laypnr tile layout and shared layout rules
 # ===========================================================================
 
 LAYPNR      ?= laypnr
@@ -22,12 +22,10 @@ TOP_SDC      ?= constraints/souris_dmr.func.sdc
 # The stage whose database gives the tile's abstract and timing views
 TILE_VIEW_STAGE ?= 3_place
 
-HELP_TARGETS      += floorplan-tile place-tile views-tile floorplan-top place-top
+HELP_TARGETS      += floorplan-tile place-tile views-tile
 HELP_floorplan-tile = tile outline, band, grid, pins and scan flops
 HELP_place-tile     = tile placement, scan chains and timing at SS
 HELP_views-tile     = tile abstract and timing views for the top
-HELP_floorplan-top  = die, tiles, SRAM spine, grid, pins and scan flops
-HELP_place-top      = top placement, scan chains and timing at SS
 
 COMMON_FLOW = flow/common/libraries.tcl flow/common/outline.tcl flow/common/scan.tcl \
               flow/common/report.tcl tools/pnr.mk
@@ -91,29 +89,4 @@ floorplan-tile: $(TILE_LAYOUT)/2_scan.odb
 place-tile: $(TILE_LAYOUT)/3_place.odb $(BUILD)/dmr_tile/layout.png
 views-tile: $(TILE_VIEW_FILES)
 
-# ---------------------------------------------------------------------------
-# Top
-# ---------------------------------------------------------------------------
-
-TOP_VARIABLES = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
-                TILE_VIEWS=$(abspath $(TILE_VIEWS))
-
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) \
-                               flow/top/floorplan.tcl flow/top/pdn.tcl $(COMMON_FLOW)
-	$(call pnr_stage,1_floorplan,flow/top/floorplan.tcl,$(TOP_VARIABLES))
-	@grep -E '^(outline|spine|pdn):' $(@D)/1_floorplan.log
-
-$(TOP_LAYOUT)/2_scan.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/common/scan_swap.tcl
-	$(call pnr_stage,2_scan,flow/common/scan_swap.tcl,$(TOP_VARIABLES))
-	@grep -E '^scan:' $(@D)/2_scan.log
-
-$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl
-	$(call pnr_stage,3_place,flow/top/place.tcl,$(TOP_VARIABLES))
-	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
-
-$(BUILD)/souris_dmr/layout.png: $(TOP_LAYOUT)/3_place.odb flow/common/picture.tcl
-	$(call picture,$(TOP_LAYOUT)/placed.def,$@,$(abspath $(TILE_VIEWS)/dmr_tile.lef),0.25)
-
-.PHONY: floorplan-top place-top
-floorplan-top: $(TOP_LAYOUT)/2_scan.odb
-place-top: $(TOP_LAYOUT)/3_place.odb $(BUILD)/souris_dmr/layout.png
+-include tools/pnr_top.mk
