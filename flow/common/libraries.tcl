@@ -41,6 +41,26 @@ proc read_timing_libraries {corner} {
   }
 }
 
+# Slow and fast together, for repair of setup and hold in one session
+proc read_timing_corners {} {
+  global platform corner_tag
+  define_corners slow fast
+  set dir $platform/lib/NLDM
+  foreach corner {slow fast} {
+    set tag $corner_tag($corner)
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+      read_liberty -corner $corner $dir/$macro.lib
+    }
+  }
+}
+
 proc set_layer_parasitics {} {
   global platform
   source $platform/setRC.tcl

@@ -1,5 +1,5 @@
 # ===========================================================================
-# pdn.tcl : tile rails, M5 and M6 straps, widened band
+# pdn.tcl : tile rails, wide M5 and M6 straps
 # ===========================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -18,9 +18,13 @@ set core_height [expr {[$core dy] / double($dbu)}]
 # Core grid
 # ---------------------------------------------------------------------------
 
-# Straps of both nets alternate at half the pitch, so each can widen in the
-# band without meeting its neighbour.
-set m5_width  0.12
+# Rows in the band are fed only along M5 from the first M6 strap. A strap of
+# width w, pitch p and sheet resistance R (0.46 ohm) that collects current
+# density J over a length L drops J p R L^2 / (2 w). At 1.6 W/mm2 and 0.7 V
+# over a band of 33 um that is 26 mV (3.7%) for 0.12 um and 5 mV for 0.6 um.
+# M5 is rect-only, so a strap cannot change width along its length, and
+# every M5 strap is 0.6 um from end to end.
+set m5_width  0.6
 set m5_pitch  5.4
 set m6_width  0.288
 set m6_pitch  5.4
@@ -39,44 +43,3 @@ add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}
 pdngen
-
-# ---------------------------------------------------------------------------
-# Widened M5 in the band
-# ---------------------------------------------------------------------------
-
-# Rows in the band are fed only along M5 from the first M6 strap. A strap of
-# width w, pitch p and sheet resistance R (0.46 ohm) that collects current
-# density J over a length L drops J p R L^2 / (2 w). At 1.6 W/mm2 and 0.7 V
-# over a band of 33 um that is 26 mV (3.7%) for 0.12 um and 5 mV for 0.6 um.
-# Wider straps gain little more, as the rails and vias then dominate.
-set band_width 0.6
-set m5 [[ord::get_db_tech] findLayer M5]
-set band_end [expr {round(($core_bottom + $m6_offset + $m6_width) * $dbu)}]
-set half [expr {round($band_width * $dbu / 2)}]
-set widened 0
-
-# Each strap is redrawn as a wide piece in the band and its own width above,
-# so that every via of the band lands on the wide piece.
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    set straps {}
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDX] == round($m5_width * $dbu)} {
-        lappend straps $box
-      }
-    }
-    foreach box $straps {
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      set x1 [$box xMin]
-      set x2 [$box xMax]
-      set bottom [$box yMin]
-      set top [$box yMax]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $m5 [expr {$centre - $half}] $bottom [expr {$centre + $half}] $band_end STRIPE
-      odb::dbSBox_create $swire $m5 $x1 $band_end $x2 $top STRIPE
-      incr widened
-    }
-  }
-}
-puts "pdn: $widened M5 straps widened to $band_width um up to [expr {$band_end / double($dbu)}] um"

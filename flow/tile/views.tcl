@@ -13,6 +13,7 @@ set_thread_count $::env(PNR_THREADS)
 
 read_timing_libraries $corner
 read_db $build/$::env(VIEW_STAGE).odb
+set routed [expr {$::env(VIEW_STAGE) eq "final"}]
 
 # The view must not count the tile's own input drivers into its arcs, since
 # the top drives these pins itself, so the constraints are read without
@@ -28,18 +29,28 @@ foreach line [split $text \n] {
 }
 close $copy
 
+# Behind the tree the port budgets count from its mean arrival
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $views/dmr_tile_views.sdc
 set_layer_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name dmr_tile_$corner $views/dmr_tile_$corner.lib
 
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
 
-# Until the tile is routed its wires are unknown, so the abstract closes M1
-# to M5 over the whole tile, but for a strip along the pins, and M6 above the
-# band. The band itself stays open to the top.
+# The abstract closes M1 to M5 over the whole tile, but for a strip along
+# the pins, and M6 above the band, since the tile's wires and straps fill
+# them. The band itself stays open to the top.
 if {$corner eq "slow"} {
   write_abstract_lef $views/dmr_tile_written.lef
 
