@@ -20,11 +20,14 @@ TILE_SDC     ?= constraints/dmr_tile.func.sdc
 TOP_SDC      ?= constraints/souris_dmr.func.sdc
 
 # The stage whose database gives the tile's abstract and timing views
-TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_STAGE ?= final
 
-HELP_TARGETS      += floorplan-tile place-tile views-tile
+HELP_TARGETS      += floorplan-tile place-tile cts-tile route-tile gds-tile views-tile
 HELP_floorplan-tile = tile outline, band, grid, pins and scan flops
 HELP_place-tile     = tile placement, scan chains and timing at SS
+HELP_cts-tile       = tile clock tree and repair at SS and FF
+HELP_route-tile     = tile global and detailed routing
+HELP_gds-tile       = tile fill, final database, netlist, GDS and picture
 HELP_views-tile     = tile abstract and timing views for the top
 
 COMMON_FLOW = flow/common/libraries.tcl flow/common/outline.tcl flow/common/scan.tcl \
@@ -47,6 +50,19 @@ define picture
 	@echo "picture $(2)"
 endef
 
+# stream(DEF, GDS, LEFS, GDS_FILES): cells and macros merged into a GDS by KLayout
+KIT_DIR        = $(FLOW_HOME)/platforms/asap7
+KIT_MACRO_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(KIT_DIR)/lef/$(macro).lef)
+KIT_MACRO_GDS  = $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+PYTHON_EXE    ?= python3
+
+define stream
+	@$(PYTHON_EXE) flow/common/stream.py --def $(1) --out $(2) --lef $(3) --gds $(4) \
+	  > $(2:.gds=_stream.log) 2>&1 || { tail -20 $(2:.gds=_stream.log); exit 1; }
+	@echo "stream $(2)"
+endef
+
 # ---------------------------------------------------------------------------
 # Tile
 # ---------------------------------------------------------------------------
@@ -67,8 +83,23 @@ $(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl
 	$(call pnr_stage,3_place,flow/tile/place.tcl,$(TILE_VARIABLES))
 	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
 
-$(BUILD)/dmr_tile/layout.png: $(TILE_LAYOUT)/3_place.odb flow/common/picture.tcl
-	$(call picture,$(TILE_LAYOUT)/placed.def,$@,,0.06)
+$(TILE_LAYOUT)/4_cts.odb: $(TILE_LAYOUT)/3_place.odb flow/tile/cts.tcl
+	$(call pnr_stage,4_cts,flow/tile/cts.tcl,$(TILE_VARIABLES))
+	@grep -E '^(cells|vt):|^worst slack|^tns |skew' $(@D)/4_cts.log
+
+$(TILE_LAYOUT)/5_route.odb: $(TILE_LAYOUT)/4_cts.odb flow/tile/route.tcl
+	$(call pnr_stage,5_route,flow/tile/route.tcl,$(TILE_VARIABLES))
+	@grep -E '^(route|cells|vt):|^worst slack|^tns ' $(@D)/5_route.log
+
+$(TILE_LAYOUT)/final.odb: $(TILE_LAYOUT)/5_route.odb flow/tile/finish.tcl
+	$(call pnr_stage,6_final,flow/tile/finish.tcl,$(TILE_VARIABLES))
+	@grep -E '^(final|cells|vt|utilization):|^worst slack|^tns ' $(@D)/6_final.log
+
+$(TILE_LAYOUT)/final.gds: $(TILE_LAYOUT)/final.odb flow/common/stream.py
+	$(call stream,$(TILE_LAYOUT)/final.def,$@,$(KIT_MACRO_LEFS),$(KIT_MACRO_GDS))
+
+$(BUILD)/dmr_tile/layout.png: $(TILE_LAYOUT)/final.odb flow/common/picture.tcl
+	$(call picture,$(TILE_LAYOUT)/final.def,$@,,0.06)
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/dmr_tile.lef \
                   $(foreach corner,slow typical fast,$(TILE_VIEWS)/dmr_tile_$(corner).lib)
@@ -84,9 +115,12 @@ $(TILE_VIEW_FILES) &: $(TILE_LAYOUT)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl
 	    || { tail -30 $(TILE_LAYOUT)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: floorplan-tile place-tile views-tile
+.PHONY: floorplan-tile place-tile cts-tile route-tile gds-tile views-tile
 floorplan-tile: $(TILE_LAYOUT)/2_scan.odb
-place-tile: $(TILE_LAYOUT)/3_place.odb $(BUILD)/dmr_tile/layout.png
+place-tile: $(TILE_LAYOUT)/3_place.odb
+cts-tile: $(TILE_LAYOUT)/4_cts.odb
+route-tile: $(TILE_LAYOUT)/5_route.odb
+gds-tile: $(TILE_LAYOUT)/final.gds $(BUILD)/dmr_tile/layout.png
 views-tile: $(TILE_VIEW_FILES)
 
 -include tools/pnr_top.mk
