@@ -47,3 +47,15 @@ def test_floorplan_fails_when_unreadable():
                     '--flow', CASES / 'tile_bad_flow.tcl', '--netlist', CASES / 'tile_bad.v')
     assert code == 1
     assert 'cannot check' in out
+
+
+def test_scan_shift_fails_on_incomplete_log(tmp_path):
+    code, out = run('scan_shift.py', '--top', 'scan_small', '--netlist', CASES / 'scan_small.v',
+                    '--chains', f'{CASES / "scan_small_chains.txt"}:0:small', '--clock', 'clk',
+                    '--out', tmp_path, '--simulator', f'cat {CASES / "scan_small_partial.txt"}; true')
+    assert code == 1
+    assert 'PASS  scan port  0 (small chain 0, 3 flops, true)' in out, out
+    assert 'FAIL  scan port  1 (small chain 1, 4 flops, true), no result in the log' in out, out
+    assert 'FAIL  no total line in the log' in out, out
+    testbench = (tmp_path / 'scan_shift_tb.sv').read_text()
+    assert "LENGTH   [CHAINS] = '{3, 4}" in testbench
