@@ -34,6 +34,8 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include tb/bench.mk
 -include tools/sim.mk
+-include tools/equiv.mk
+-include tools/scan.mk
 -include checks/ci.mk
 
 # ---------------------------------------------------------------------------
