@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# slack_check.py : placement slack of each level against open items
+# slack_check.py : layout slack and router markers against open items
 # ===========================================================================
 
 import argparse
@@ -9,39 +9,64 @@ import sys
 
 from pending import open_items
 
+# Figures read from a stage log, by the suffix of the key
+#   _wns    placement: the last "wns max" line
+#   _final  final database: "final: CORNER max|min slack X" for each corner
+#   _route  detailed route: "route: N violations left by the router"
+#   _flat   flat timing: "flat: MODE CORNER max|min slack X"
 
-def worst_slack(log):
-    text = open(log).read()
-    values = [float(v) for v in re.findall(r'^wns max\s+(-?[\d.]+)', text, re.M)]
-    if not values:
-        raise ValueError(f'{log}: no "wns max" line')
-    return values[-1]
+
+def read_figures(kind, text):
+    figures = {}
+    if kind == 'wns':
+        values = re.findall(r'^wns max\s+(-?[\d.]+)', text, re.M)
+        if values:
+            figures['setup'] = float(values[-1])
+    elif kind == 'final':
+        for corner, check, value in re.findall(r'^final: (\w+) (max|min) slack (-?[\d.]+)', text, re.M):
+            figures[f'{corner}_{"setup" if check == "max" else "hold"}'] = float(value)
+    elif kind == 'route':
+        values = re.findall(r'^route: (\d+) violations left by the router', text, re.M)
+        if values:
+            figures['violations'] = -float(values[-1])
+    elif kind == 'flat':
+        for mode, corner, check, value in re.findall(r'^flat: (\w+) (\w+) (max|min) slack (-?[\d.]+)', text, re.M):
+            figures[f'{mode}_{corner}_{"setup" if check == "max" else "hold"}'] = float(value)
+    else:
+        raise ValueError(f'unknown kind {kind}')
+    if not figures:
+        raise ValueError(f'no {kind} figures')
+    return figures
 
 
 def main():
-    parser = argparse.ArgumentParser(description='setup slack at placement')
-    parser.add_argument('pairs', nargs='+', help='KEY=LOG, with KEY the open-item name')
+    parser = argparse.ArgumentParser(description='layout slack and router markers')
+    parser.add_argument('pairs', nargs='+', help='KEY=LOG; the key ends in _wns, _final, _route or _flat')
     args = parser.parse_args()
 
     listed = open_items()
     passed = failed = 0
     for pair in args.pairs:
         key, _, log = pair.partition('=')
+        kind = key.rsplit('_', 1)[-1]
         try:
-            slack = worst_slack(log)
+            figures = read_figures(kind, open(log).read())
         except (OSError, ValueError) as error:
             print(f'FAIL  {key}: {error}')
             failed += 1
             continue
-        if slack >= 0.0:
-            print(f'pass  {key}: worst setup slack {slack:.1f} ps')
-            passed += 1
-        elif key in listed:
-            print(f'open  {key}: worst setup slack {slack:.1f} ps, listed as pending ({listed[key]})')
-            passed += 1
-        else:
-            print(f'FAIL  {key}: worst setup slack {slack:.1f} ps, not listed as pending')
-            failed += 1
+        for item, value in sorted(figures.items()):
+            name = key if kind in ('wns', 'route') else f'{key}_{item}'
+            shown = f'{-value:.0f} router violations' if kind == 'route' else f'{item} slack {value:.1f} ps'
+            if value >= 0.0:
+                print(f'pass  {name}: {shown}')
+                passed += 1
+            elif name in listed:
+                print(f'open  {name}: {shown}, listed as pending ({listed[name]})')
+                passed += 1
+            else:
+                print(f'FAIL  {name}: {shown}, not listed as pending')
+                failed += 1
     print(f'{passed} passed, {failed} failed')
     return 1 if failed else 0
 

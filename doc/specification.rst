@@ -666,9 +666,11 @@ The tile routes on M1 to M6 and leaves 391 of its 1,172 M6 tracks, a band
 12. Power and clock structure
 =============================
 
-The tile's grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+The tile's grid has M1 and M2 rails, M5 straps of 0.6 um and M6 straps of
 0.288 um, with its power pins on M6. Rows in the band are fed along M5 from
-one side only, so the 37 M5 straps under the band are widened to 0.6 um. The
+one side only, which asks for the wide M5 straps there. M5 takes rectangles
+only, so a strap cannot narrow above the band and the straps are 0.6 um wide
+over the whole tile. The
 top's grid adds M7 straps of 0.544 um at a 10.8 um pitch and an M8 and M9
 mesh of 1.6 um straps at a 21.6 um pitch, stacked down to the tiles' M6 pins
 and to the spine's own straps, with M5 straps over the SRAMs. The 3% static

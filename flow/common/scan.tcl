@@ -319,7 +319,7 @@ proc buffer_tree {port_name buffer_master fanout} {
     foreach group [split_sinks $sinks $fanout] {
       set name ${port_name}_tree_${level}_$group_index
       set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach sink $group {

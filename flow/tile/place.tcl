@@ -40,6 +40,9 @@ buffer_tree scan_en BUFx4_ASAP7_75t_R 24
 # Repair and legalisation
 # ---------------------------------------------------------------------------
 
+# Every port that switches gets its own buffer at the pin
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -1,0 +1,78 @@
+# ===========================================================================
+# flat_timing.tcl : top and tiles timed flat, one corner
+# ===========================================================================
+
+# Inputs come from the environment: CORNER, MODE, SDC, TOP_NETLIST,
+# TILE_NETLIST, TOP_SPEF, TILE_SPEF and OUT.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/common/libraries.tcl
+
+set corner $::env(CORNER)
+set mode   $::env(MODE)
+set out    $::env(OUT)
+file mkdir $out
+
+foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF SDC} {
+  if {![file exists $::env($name)]} {
+    error "flat: $name $::env($name) is missing"
+  }
+}
+
+read_timing_libraries $corner
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design souris_dmr
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+read_spef $::env(TOP_SPEF)
+set tiles [get_cells -filter "ref_name == dmr_tile" *]
+if {[llength $tiles] != 8} {
+  error "flat: [llength $tiles] tile instances, not 8"
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+# ---------------------------------------------------------------------------
+# Slack
+# ---------------------------------------------------------------------------
+
+foreach check {max min} {
+  set paths [find_timing_paths -path_delay $check -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "flat: no $check path found"
+  }
+  set path [lindex $paths 0]
+  puts [format "flat: %s %s %s slack %.1f" $mode $corner $check [get_property $path slack]]
+  puts [format "flat: %s %s %s endpoint %s" $mode $corner $check \
+          [get_full_name [get_property $path endpoint]]]
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/hold.rpt
+
+# ---------------------------------------------------------------------------
+# Clock insertion and skew
+# ---------------------------------------------------------------------------
+
+# Register clock pins over the whole hierarchy, tile registers and SRAM
+# clock pins included
+report_clock_latency -digits 1 > $out/latency.rpt
+report_clock_skew -digits 1 > $out/skew_setup.rpt
+report_clock_skew -hold -digits 1 > $out/skew_hold.rpt
+foreach report {latency skew_setup skew_hold} {
+  set file [open $out/$report.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne ""} {
+      puts "flat: $mode $corner $report | $line"
+    }
+  }
+  close $file
+}

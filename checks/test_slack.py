@@ -1,0 +1,36 @@
+# ===========================================================================
+# test_slack.py : the layout slack check fails bad stage logs
+# ===========================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / 'tests' / 'cases' / 'checks'
+
+
+def run(*args):
+    result = subprocess.run([sys.executable, str(ROOT / 'checks' / 'slack_check.py'), *map(str, args)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_final_hold_miss_fails():
+    code, out = run(f'bad_final={CASES / "final_bad.log"}')
+    assert code == 1
+    assert 'FAIL  bad_final_fast_hold: fast_hold slack -4.5 ps, not listed as pending' in out, out
+    assert 'pass  bad_final_slow_setup' in out, out
+
+
+def test_router_violations_fail():
+    code, out = run(f'bad_route={CASES / "final_bad.log"}')
+    assert code == 1
+    assert 'FAIL  bad_route: 3 router violations' in out, out
+
+
+def test_log_without_figures_fails():
+    code, out = run(f'bad_flat={CASES / "final_bad.log"}', f'missing_wns={CASES / "missing.log"}')
+    assert code == 1
+    assert 'FAIL  bad_flat: no flat figures' in out, out
+    assert 'FAIL  missing_wns' in out, out
