@@ -95,6 +95,8 @@ $(TILE_LAYOUT)/final.odb: $(TILE_LAYOUT)/5_route.odb flow/tile/finish.tcl
 	$(call pnr_stage,6_final,flow/tile/finish.tcl,$(TILE_VARIABLES))
 	@grep -E '^(final|cells|vt|utilization):|^worst slack|^tns ' $(@D)/6_final.log
 
+$(TILE_LAYOUT)/final.def $(TILE_LAYOUT)/final.v $(TILE_LAYOUT)/final.spef: $(TILE_LAYOUT)/final.odb ;
+
 $(TILE_LAYOUT)/final.gds: $(TILE_LAYOUT)/final.odb flow/common/stream.py
 	$(call stream,$(TILE_LAYOUT)/final.def,$@,$(KIT_MACRO_LEFS),$(KIT_MACRO_GDS))
 

@@ -1,0 +1,32 @@
+# ===========================================================================
+# flat.mk : laypnr flat timing of the top with its tiles
+# ===========================================================================
+
+FLAT_DIR   = $(BUILD)/flat
+FLAT_MODES = func shift
+
+HELP_TARGETS += flat-timing
+HELP_flat-timing = time the top and its eight tiles flat, each mode and corner
+
+FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_LAYOUT)/final.v) TILE_NETLIST=$(abspath $(TILE_LAYOUT)/final.v) \
+              TOP_SPEF=$(abspath $(TOP_LAYOUT)/final.spef) TILE_SPEF=$(abspath $(TILE_LAYOUT)/final.spef) \
+              FLOW_HOME=$(FLOW_HOME)
+
+# One session a corner, so that no corner takes another's delays
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    echo "laypnr checks/flat_timing.tcl ($$mode, $$corner)"; \
+	    $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner SDC=$(abspath constraints/souris_dmr.$$mode.sdc) \
+	      OUT=$(abspath $(FLAT_DIR))/$${mode}_$$corner \
+	      $(PNR_RUN) checks/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	python3 checks/slack_check.py $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,\
+	  souris_dmr_flat=$(FLAT_DIR)/$(mode)_$(corner).log)) || status=1; \
+	grep -h 'latency |\|skew_setup |' $(FLAT_DIR)/*.log | head -40; \
+	exit $$status
