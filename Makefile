@@ -36,6 +36,7 @@ include tools/synth.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/scan.mk
+-include tools/flat.mk
 -include checks/ci.mk
 
 # ---------------------------------------------------------------------------
@@ -60,6 +61,47 @@ early: $(foreach level,$(LEVELS),$(filter %.v,$(EARLY_INPUT_$(level))))
 	  taskset -c $(CHECK_CPUS) $(SIGNOFF) run signoff/$$level.toml --early $$input || status=1; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Sign-off and hand-off
+# ---------------------------------------------------------------------------
+
+HELP_TARGETS += signoff handoff
+HELP_signoff = build both levels to GDS, run the sign-off of each and the own checks
+HELP_handoff = collect the hand-off views of both levels into build/handoff
+
+SIGNOFF_OUT = $(BUILD)/signoff
+HANDOFF     = $(BUILD)/handoff
+
+# The tile is judged first, since the top's check of its levels reads the
+# tile's verdict. Every step runs, and the target fails if any failed.
+.PHONY: signoff handoff
+signoff:
+	@$(MAKE) --no-print-directory gds-tile views-tile gds-top handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	for check in scan-shift-tile scan-shift-top xreset flat-timing vt-check floorplan-check slack-check; do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "=== $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+HANDOFF_TILE = $(TILE_LAYOUT)/final.gds $(TILE_LAYOUT)/final.v $(TILE_LAYOUT)/final.spef \
+               $(TILE_VIEW_FILES) constraints/dmr_tile.func.sdc constraints/dmr_tile.shift.sdc
+HANDOFF_TOP  = $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef \
+               constraints/souris_dmr.func.sdc constraints/souris_dmr.shift.sdc
+
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
+	@mkdir -p $(HANDOFF)/dmr_tile $(HANDOFF)/souris_dmr
+	@for file in $(HANDOFF_TILE); do \
+	  name=$$(basename $$file); cp $$file $(HANDOFF)/dmr_tile/$${name/final/dmr_tile}; \
+	done
+	@for file in $(HANDOFF_TOP); do \
+	  name=$$(basename $$file); cp $$file $(HANDOFF)/souris_dmr/$${name/final/souris_dmr}; \
+	done
+	@ls $(HANDOFF)/dmr_tile $(HANDOFF)/souris_dmr
 
 # ---------------------------------------------------------------------------
 # Lint

@@ -58,6 +58,7 @@ check_placement
 global_connect
 
 write_db $build/4_cts.odb
+write_verilog $build/4_cts.v
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -60,6 +60,7 @@ puts "route: $violations violations left by the router"
 
 global_connect
 write_db $build/5_route.odb
+write_verilog $build/5_route.v
 
 # ---------------------------------------------------------------------------
 # Reports
