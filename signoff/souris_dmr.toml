@@ -2,7 +2,7 @@
 # souris_dmr.toml : sign-off of the top with its eight tiles
 # ===========================================================================
 
-include = "signoff/souris_dmr.limits.toml"
+include = ["signoff/souris_dmr.limits.toml", "signoff/souris_dmr.bumps.toml"]
 design  = "design.json"
 
 related_clocks = [["clk", "s_axil_aclk"]]
