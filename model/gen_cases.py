@@ -3,6 +3,7 @@
 # gen_cases.py : generated stream test cases for the testbench
 # ===========================================================================
 
+import functools
 import sys
 from pathlib import Path
 
@@ -196,6 +197,191 @@ def seam_scene(rng, rows):
     return np.clip(raw + rng.integers(-4, 5, raw.shape), 0, model.PIXEL_MAX)
 
 
+def patchwork_scene(rng, rows):
+    """Block columns of gratings, with a random phase and strength in each 32x32 block.
+
+    Each lane holds the six gratings and a plain column in a random order, and
+    one of the gratings again. A grating is in luminance or in one colour
+    plane alone, which gives the colour difference that the filters act on.
+    Lane 0 starts with a strong grating and lane 7 ends with a plain column, so
+    that the first and last entries of a smoothed block row differ.
+    """
+    y, x = grid(rows)
+    planes = smooth_background(y, x, base=(1600, 1650, 1550), spread=50, phase=0.9)
+    gratings = (None, (0.40, 0.0), (0.48, 0.12), (0.0, 0.40), (0.12, 0.48), (0.37, 0.37), (0.37, -0.37))
+    colours = ((1, 1, 1), (1, 0, 0), (0, 1, 0), (0, 0, 1))
+    patterns = np.zeros((3,) + x.shape)
+    for k in range(model.LANES):
+        kinds = list(rng.permutation(len(gratings))) + [int(rng.integers(1, len(gratings)))]
+        strength = rng.uniform(20, 220, model.BLOCKS)
+        if k == 0:
+            kinds[0], kinds[-1] = kinds[-1], kinds[0]
+            strength[0] = rng.uniform(150, 220)
+        if k == model.LANES - 1:
+            plain = kinds.index(0)
+            kinds[plain], kinds[-1] = kinds[-1], kinds[plain]
+        for block_row in range(model.block_rows(rows)):
+            for b, kind in enumerate(kinds):
+                if gratings[kind] is None:
+                    continue
+                fx, fy = gratings[kind]
+                fx += rng.uniform(-0.02, 0.02)
+                fy += rng.uniform(-0.02, 0.02)
+                amplitude = strength[b] * rng.uniform(0.8, 1.2)
+                phase = rng.uniform(0, 2 * np.pi)
+                colour = colours[int(rng.integers(0, len(colours)))]
+
+                # Block with a two-pixel margin, faded in and out
+                top = block_row * model.BLOCK
+                left = k * model.COLUMNS + b * model.BLOCK
+                rows_in = slice(max(top - 2, 0), min(top + model.BLOCK + 2, rows))
+                columns_in = slice(max(left - 2, 0), min(left + model.BLOCK + 2, model.STRIPE_WIDTH))
+                by, bx = y[rows_in, columns_in], x[rows_in, columns_in]
+                area = patch(by, bx, (top - 2, top + model.BLOCK + 1), (left - 2, left + model.BLOCK + 1))
+                wave = area * grating(by, bx, amplitude, fx, fy, phase)
+                for channel in range(3):
+                    patterns[channel, rows_in, columns_in] += colour[channel] * wave
+    planes = [plane + pattern for plane, pattern in zip(planes, patterns)]
+    raw = mosaic(*planes)
+    noise = rng.normal(0, 6, raw.shape)
+    return np.clip(np.rint(raw + noise), 0, model.PIXEL_MAX).astype(np.int64)
+
+
+# ---------------------------------------------------------------------------
+# Windows on a confidence step
+# ---------------------------------------------------------------------------
+
+# A transform part one count off moves c(o) only where the magnitude sits on a
+# multiple of 2^16, which plain scenes almost never give. These windows are
+# moved onto such a step by changing two samples in rows that the corrector
+# and the pixel itself do not read, so Q and X stay as they were.
+STEP_FREE_ROWS = (0, 1, 2, 4, 6)
+STEP_ROWS      = tuple(range(15, 3 * model.BLOCK, model.WINDOW))
+STEP_COLUMNS   = tuple(range(model.WINDOW, model.COLUMNS - 7, model.WINDOW))
+STEP_REACH     = 150
+STEP_PAIRS     = 6
+STEP_SLOTS     = 24
+
+
+def bin_coefficients(n_bins=model.N_BINS):
+    """A(v, y) A(u, x) of each evaluated bin as real and imaginary parts, shape (bins, 8, 8)."""
+    real = []
+    imag = []
+    for u, v, _ in model.active_bins(n_bins):
+        u_re, u_im = model.coefficient_rows(u)
+        v_re, v_im = model.coefficient_rows(v)
+        real.append(np.outer(v_re, u_re) - np.outer(v_im, u_im))
+        imag.append(np.outer(v_re, u_im) + np.outer(v_im, u_re))
+    return np.array(real), np.array(imag)
+
+
+def window_parts(P, coefficients):
+    real, imag = coefficients
+    return np.stack([(real * P).sum(axis=(1, 2)), (imag * P).sum(axis=(1, 2))], axis=-1)
+
+
+def window_output(parts, q, x_raw, cfg, n_bins=model.N_BINS):
+    """Y of a pixel from row 1 on in block rows 0 to 2, from its transform parts."""
+    magnitudes = model.magnitude(parts[:, 0], parts[:, 1])
+    peak = np.zeros(model.ORIENTATIONS, dtype=np.int64)
+    for i, (_, _, o) in enumerate(model.active_bins(n_bins)):
+        peak[o] = max(peak[o], magnitudes[i])
+    effective = np.minimum(model.CONF_MAX, peak >> model.CONF_SHIFT)
+    orient = int(model.select_orientation(effective))
+    w = int(model.weight(effective[orient], cfg.thresh, cfg.gain)) if cfg.enable else 0
+    return int(model.blend(x_raw, q[orient], w))
+
+
+def on_step(P, step, cfg, coefficients):
+    """True when one count on transform part (bin, part, sign) changes the pixel's output."""
+    i, part, sign = step
+    parts = window_parts(P, coefficients)
+    moved = parts.copy()
+    moved[i, part] += sign
+    q = model.filtered(P.tolist())
+    return window_output(parts, q, int(P[7, 4]), cfg) != window_output(moved, q, int(P[7, 4]), cfg)
+
+
+def move_onto_step(P, step, cfg, coefficients, rng):
+    """Two free samples of window P changed so that P is on the step, or None."""
+    i, part, sign = step
+    real, imag = coefficients
+    base = window_parts(P, coefficients)
+    free = [(y, x) for y in STEP_FREE_ROWS for x in range(model.WINDOW)]
+    for _ in range(STEP_PAIRS):
+        first, second = rng.choice(len(free), size=2, replace=False)
+        (y1, x1), (y2, x2) = free[first], free[second]
+        d1 = np.arange(max(-STEP_REACH, -P[y1, x1]), min(STEP_REACH, model.PIXEL_MAX - P[y1, x1]) + 1)
+        d2 = np.arange(max(-STEP_REACH, -P[y2, x2]), min(STEP_REACH, model.PIXEL_MAX - P[y2, x2]) + 1)
+        d1, d2 = np.meshgrid(d1, d2, indexing="ij")
+        re_part = base[i, 0] + d1 * real[i, y1, x1] + d2 * real[i, y2, x2]
+        im_part = base[i, 1] + d1 * imag[i, y1, x1] + d2 * imag[i, y2, x2]
+        level = model.magnitude(re_part, im_part) >> model.CONF_SHIFT
+        if part == 0:
+            moved = model.magnitude(re_part + sign, im_part) >> model.CONF_SHIFT
+        else:
+            moved = model.magnitude(re_part, im_part + sign) >> model.CONF_SHIFT
+        hits = np.argwhere((level != moved) & (np.minimum(level, moved) > cfg.thresh)
+                           & (np.maximum(level, moved) < model.CONF_MAX))
+        for a, b in hits:
+            candidate = P.copy()
+            candidate[y1, x1] += d1[a, b]
+            candidate[y2, x2] += d2[a, b]
+            if on_step(candidate, step, cfg, coefficients):
+                return candidate
+    return None
+
+
+def plant_steps(raw, cfg, rng, rows=STEP_ROWS):
+    """Every (bin, part, sign) step in every lane, in block rows 0 to 2.
+
+    A step is tried on the slots where its bin already leads the selected
+    orientation, the largest |Q - X| first. Returns the changed stripe and the
+    pixels as (row, stripe column, bin, part, sign).
+    """
+    raw = raw.copy()
+    coefficients = bin_coefficients()
+    orientation_of = [o for _, _, o in model.active_bins()]
+    steps = [(i, part, sign) for i in range(model.N_BINS) for part in (0, 1) for sign in (1, -1)]
+    planted = []
+    for k in range(model.LANES):
+        lane = raw[:, k * model.COLUMNS:(k + 1) * model.COLUMNS]
+
+        # Leading bin and |Q - X| of each slot
+        slots = {}
+        for r in rows:
+            for c in STEP_COLUMNS:
+                P = lane[r - 7:r + 1, c - 4:c + 4]
+                magnitudes = model.magnitude(*window_parts(P, coefficients).T)
+                levels = np.minimum(model.CONF_MAX, magnitudes >> model.CONF_SHIFT)
+                peak = [max(levels[i] for i in range(model.N_BINS) if orientation_of[i] == o)
+                        for o in range(model.ORIENTATIONS)]
+                orient = int(model.select_orientation(np.array(peak)))
+                lead = max((i for i in range(model.N_BINS) if orientation_of[i] == orient),
+                           key=lambda i: magnitudes[i])
+                q = model.filtered(P.tolist())
+                if cfg.thresh + 1 < peak[orient] < model.CONF_MAX - 1:
+                    slots[(r, c)] = (lead, abs(q[orient] - int(P[7, 4])))
+
+        for step in steps:
+            tried = 0
+            for slot in sorted(slots, key=lambda s: -slots[s][1]):
+                if slots[slot][0] != step[0]:
+                    continue
+                r, c = slot
+                P = lane[r - 7:r + 1, c - 4:c + 4]
+                moved = move_onto_step(P.copy(), step, cfg, coefficients, rng)
+                tried += 1
+                if moved is not None:
+                    P[:, :] = moved
+                    del slots[slot]
+                    planted.append((r, k * model.COLUMNS + c) + step)
+                    break
+                if tried == STEP_SLOTS:
+                    break
+    return raw, planted
+
+
 # ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
@@ -240,7 +426,27 @@ def make_cases():
         (workload_scene(rng)[:100], model.Config(block_en=0, thresh=0x50, gain=0x20)),
         (workload_scene(rng)[156:], model.Config(block_en=1, thresh=0x50, gain=0x20)),
     ]))
+
+    # Reset register values over windows on confidence steps, then eight block rows
+    cases.append(("defaults", defaults_case()[0]))
     return cases
+
+
+@functools.lru_cache(maxsize=1)
+def defaults_case():
+    """Stripes of the reset register values, and the windows put on confidence steps.
+
+    The first stripe carries every step in every lane that a search finds. The
+    second runs to eight block rows, so that the smoothed rows of the later
+    horizontal passes reach the pixels.
+    """
+    rng = np.random.default_rng(0xDEF0)
+    stepped, planted = plant_steps(patchwork_scene(rng, 128), model.Config(), rng)
+    stripes = [
+        (stepped, model.Config()),
+        (patchwork_scene(rng, 256), model.Config()),
+    ]
+    return stripes, planted
 
 
 def run_case(stripes):

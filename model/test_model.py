@@ -318,7 +318,7 @@ def generated_cases():
     return dict(gen_cases.make_cases())
 
 
-@pytest.mark.parametrize("name", ["workload", "timing", "shapes", "flat", "blockrows"])
+@pytest.mark.parametrize("name", ["workload", "timing", "shapes", "flat", "blockrows", "defaults"])
 def test_committed_case_matches_model(name):
     cases = generated_cases()
     in_beats = gen_cases.read_counted(gen_cases.CASES / f"{name}.in.hex")
@@ -335,3 +335,49 @@ def test_committed_case_matches_model(name):
     for raw, cfg in zip(gen_cases.beats_to_stripes(in_beats), configs):
         expected += gen_cases.stripe_beats(model.process_stripe(raw, cfg)["out"])
     assert out_beats == expected
+
+
+# ---------------------------------------------------------------------------
+# Windows on confidence steps
+# ---------------------------------------------------------------------------
+
+@functools.lru_cache(maxsize=1)
+def defaults_case():
+    return gen_cases.defaults_case()
+
+
+def test_defaults_case_at_reset_values():
+    stripes, _ = defaults_case()
+    assert all(cfg == model.Config() for _, cfg in stripes)
+    assert model.Config().registers() == (0x3, 0x10, 0x10)
+
+
+def test_steps_cover_every_bin_part_and_sign():
+    _, planted = defaults_case()
+    every = {(i, part, sign) for i in range(model.N_BINS) for part in (0, 1) for sign in (1, -1)}
+    assert {(i, part, sign) for _, _, i, part, sign in planted} == every
+    assert {(i, part, sign) for _, column, i, part, sign in planted if column < model.COLUMNS} == every
+
+
+def test_steps_move_the_output():
+    stripes, planted = defaults_case()
+    raw, cfg = stripes[0]
+    result = model.process_stripe(raw, cfg)
+    coefficients = gen_cases.bin_coefficients()
+    for r, column, i, part, sign in planted:
+        assert r >= model.WINDOW - 1 and r < 3 * model.BLOCK
+        k, c = divmod(column, model.COLUMNS)
+        lane = raw[:, k * model.COLUMNS:(k + 1) * model.COLUMNS]
+        P = lane[r - 7:r + 1, c - 4:c + 4]
+
+        # Fast path against the model's own
+        parts = gen_cases.window_parts(P, coefficients)
+        bins = model.active_bins()
+        assert [tuple(p) for p in parts] == [model.transform(P.tolist(), u, v) for u, v, _ in bins]
+        x_raw = int(P[7, 4])
+        output = gen_cases.window_output(parts, model.filtered(P.tolist()), x_raw, cfg)
+        assert output == result["out"][r, column]
+        assert output == model.pixel(lane, r, c, [0] * model.ORIENTATIONS, cfg)["out"]
+
+        # One count on the part moves the output
+        assert gen_cases.on_step(P, (i, part, sign), cfg, coefficients)
