@@ -70,6 +70,7 @@
       "+test=shapes",
       "+test=flat",
       "+test=blockrows",
+      "+test=defaults +seed=1",
       "+test=reset_core +seed=3",
       "+test=reset_axil +seed=4",
       "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",

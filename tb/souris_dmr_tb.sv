@@ -21,6 +21,11 @@ module souris_dmr_tb;
   localparam int          MAX_ERRORS     = 20;
   localparam int          STALL_TIMEOUT  = 2000;
   localparam int          SAMPLES_GOAL   = 8000;
+  localparam int          BLOCK_HEIGHT   = 32;
+  // Gaps after the last row of block rows 2 to 5 in the defaults run. With its
+  // seed, 4 and 10 clocks put the last read of the confidence store's horizontal
+  // pass in the clock before a presentation read, found by a scan of 1 to 40.
+  localparam int          GAP_AFTER_BLOCK_ROW[2:5] = '{4, 10, 4, 10};
   localparam logic [31:0] ID_VALUE       = {24'h444D52, 8'(dmr_pkg::N_BINS)};
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
@@ -824,6 +829,9 @@ module souris_dmr_tb;
   bit noise_high_bits  = 1'b0;
   bit source_abort     = 1'b0;
 
+  // Planned gap after the tlast of a row, by row of the stripe
+  int gap_after_row[int];
+
   // Framing bits to flip, by beat of the stripe: {tuser[1], tuser[0], tlast}
   logic [2:0] inject[int];
 
@@ -833,6 +841,8 @@ module souris_dmr_tb;
     if (beat == 0)
       return 0;
     previous_column = (beat - 1) % COLUMNS;
+    if (previous_column == COLUMNS - 1 && gap_after_row.exists((beat - 1) / COLUMNS))
+      return gap_after_row[(beat - 1) / COLUMNS];
     if (previous_column == COLUMNS - 1 && $urandom_range(99) < gap_after_last)
       return $urandom_range(gap_max, 1);
     if (previous_column == 0 && $urandom_range(99) < gap_after_first)
@@ -1274,6 +1284,52 @@ module souris_dmr_tb;
                                                                 runs.size(), cases[blockrows].rows.size()));
     foreach (runs[i])
       check(runs[i].beats == cases[blockrows].rows[i] * COLUMNS, $sformatf("blockrows stripe %0d incomplete", i));
+  endtask
+
+  // Reset register values with no write after power-up, then after s_axil_aresetn alone.
+  // The first stripe holds windows on confidence steps in every lane. The second
+  // runs eight block rows with input gaps, among them the planned gaps after the
+  // last row of a block row.
+  task automatic run_defaults();
+    int        defaults;
+    settings_t other;
+
+    defaults = load_case("defaults");
+    edge_limit = 150000;
+    foreach (cases[defaults].settings[i])
+      check(cases[defaults].settings[i] == SETTINGS_RESET, $sformatf("defaults stripe %0d not at the reset values", i));
+    start_up();
+    read_all();
+    send_stripe(defaults, 0, cases[defaults].rows[0]);
+    wait_drained();
+    read_all();
+
+    // Other settings, then s_axil_aresetn alone while drained
+    other = '{ctrl: 2'b01, thresh: 8'h60, gain: 8'h40};
+    write_settings(other);
+    read_all();
+    @(posedge s_axil_aclk);
+    pulse_axil_reset(1);
+    read_all();
+
+    foreach (GAP_AFTER_BLOCK_ROW[j])
+      gap_after_row[BLOCK_HEIGHT * j + BLOCK_HEIGHT - 1] = GAP_AFTER_BLOCK_ROW[j];
+    gap_chance     = 4;
+    gap_after_last = 25;
+    send_stripe(defaults, 1, cases[defaults].rows[1]);
+    wait_drained();
+    gap_chance     = 0;
+    gap_after_last = 0;
+    gap_after_row.delete();
+    read_all();
+
+    check(runs.size() == 2, $sformatf("%0d of 2 defaults stripes ran", runs.size()));
+    foreach (runs[i]) begin
+      check(runs[i].settings == SETTINGS_RESET && runs[i].mode == MODE_MODEL,
+            $sformatf("defaults stripe %0d ran with settings %h", i, runs[i].settings));
+      check(runs[i].beats == cases[defaults].rows[i] * COLUMNS, $sformatf("defaults stripe %0d incomplete", i));
+    end
+    check(runs[1].last_edge - runs[1].first_edge > longint'(runs[1].beats) + 200, "too few input gaps");
   endtask
 
   // rst_n alone in mid-traffic, at both phases of s_axil_aclk and through a register write
@@ -1743,6 +1799,7 @@ module souris_dmr_tb;
       "shapes":     run_shapes();
       "flat":       run_flat();
       "blockrows":  run_blockrows();
+      "defaults":   run_defaults();
       "reset_core": run_reset_core();
       "reset_axil": run_reset_axil();
       "reset_both": run_reset_both();
