@@ -117,10 +117,11 @@ covers each one.
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 14  | Shadows that load only at the end of a | Serious  | The shadows follow the register file | ``axil`` (writes completing      |
    |     | drain miss a write that completes      |          | while the block is drained, after    | before, at and after that edge   |
-   |     | after the drain and before the next    |          | either reset too, and are held from  | and during the drain) and        |
-   |     | stripe. A reset ends no drain, so      |          | the edge that accepts the first      | ``resets``. Passes.              |
-   |     | after it they miss every write up to   |          | beat. Specification, section 5.5.    |                                  |
-   |     | the end of the next drain.             |          |                                      |                                  |
+   |     | after the drain and before the next    |          | either reset too, and are held from  | and during the drain),           |
+   |     | stripe. A reset ends no drain, so      |          | the edge that accepts the first      | ``resets`` and ``defaults``      |
+   |     | after it they miss every write up to   |          | beat. Specification, section 5.5.    | (reset values after              |
+   |     | the end of the next drain.             |          |                                      | ``s_axil_aresetn``, bit-exact).  |
+   |     |                                        |          |                                      | Passes.                          |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 15  | The crossing between ``clk`` and       | Serious  | At most 20 ps of skew between the    | Sign-off setup and hold of the   |
    |     | ``s_axil_aclk`` has no allowance for   |          | clock ports, stated for integration  | top at SS and FF with the        |
@@ -137,8 +138,9 @@ covers each one.
 The testbench runs named in the table were run on the RTL at six bins, and
 all nine passed (``workload``, ``stalls``, ``bubbles``, ``shapes``,
 ``flat``, the three reset runs and ``axil``). The workload run gave 8,000
-samples per 1,000 clocks and a worst latency of 23 clocks. Runs marked
-Passes are those. The floorplan check passes the macro orientations, the
+samples per 1,000 clocks and a worst latency of 23 clocks. The
+``defaults`` run of finding 14, added with run record R07, passes on the
+same RTL. Runs marked Passes are those. The floorplan check passes the macro orientations, the
 tile's utilization and the channels, and the top's global route after
 placement has no overflow at the macro pin edges or elsewhere (run record
 R04). The top's spine is at 56.5% against 62%, so finding 9 is open. The tile's IR drop and the sign-off timing of the

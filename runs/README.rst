@@ -27,10 +27,11 @@ hold and DRC columns are empty. Area is the synthesized cell area.
    R03     top     6           placement    -275       -21.2     --    83,720    --    3,242
    R04     top     6           placement    +39        0         --    0         --    3,242
    R05     both    6           mutants      --         --        --    --        --    --
+   R07     both    6           coverage     --         --        --    --        --    --
    ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
 
 The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
-``r03_place_six_bins.rst``, ``r04_top_spine_room.rst`` and
-``r05_mutants.rst``. R02 ran on scratch netlists from the project's
+``r03_place_six_bins.rst``, ``r04_top_spine_room.rst``,
+``r05_mutants.rst`` and ``r07_coverage.rst``. R02 ran on scratch netlists from the project's
 synthesis rules. R03 and R04 ran from the committed build rules with the RTL of
 commit 8bdc924, R04 with the top floorplan of commit 740dd42.
