@@ -140,8 +140,8 @@ all nine passed (``workload``, ``stalls``, ``bubbles``, ``shapes``,
 ``flat``, the three reset runs and ``axil``). The workload run gave 8,000
 samples per 1,000 clocks and a worst latency of 23 clocks. The
 ``defaults`` run of finding 14, added with run record R07, passes on the
-same RTL. Runs marked Passes are those. The floorplan check passes the macro orientations, the
-tile's utilization and the channels, and the top's global route after
+same RTL. Runs marked Passes are those. The floorplan check passes the
+macro orientations, the tile's utilization and the channels, and the top's global route after
 placement has no overflow at the macro pin edges or elsewhere (run record
 R04). The top's spine is at 56.5% against 62%, so finding 9 is open. The tile's IR drop and the sign-off timing of the
 crossing have not been run. The sign-off ``macros`` check of finding 11 has
