@@ -9,14 +9,20 @@ HELP_TARGETS += ci checks-test floorplan-check vt-check slack-check
 HELP_ci              = every CI step in order, ending in a pass and fail count
 HELP_checks-test     = show that the own checks fail on bad inputs
 HELP_floorplan-check = hold both placed layouts to the floorplan and scan targets
-HELP_vt-check        = Vt shares of both placed layouts (SLVT at most 32%)
-HELP_slack-check     = placement slack of both levels, unless listed as pending
+HELP_vt-check        = Vt shares of both levels at every stage (SLVT at most 32%)
+HELP_slack-check     = slack and router markers of both levels, unless listed as pending
 
 .PHONY: ci checks-test floorplan-check vt-check slack-check
 
+# Placement, router markers and the final database at both corners
 slack-check:
-	python3 checks/slack_check.py place_dmr_tile_wns=$(BUILD)/dmr_tile/layout/3_place.log \
-	  place_souris_dmr_wns=$(BUILD)/souris_dmr/layout/3_place.log
+	python3 checks/slack_check.py \
+	  place_dmr_tile_wns=$(BUILD)/dmr_tile/layout/3_place.log \
+	  dmr_tile_route=$(BUILD)/dmr_tile/layout/5_route.log \
+	  dmr_tile_final=$(BUILD)/dmr_tile/layout/6_final.log \
+	  place_souris_dmr_wns=$(BUILD)/souris_dmr/layout/3_place.log \
+	  souris_dmr_route=$(BUILD)/souris_dmr/layout/5_route.log \
+	  souris_dmr_final=$(BUILD)/souris_dmr/layout/6_final.log
 
 checks-test:
 	python3 -m pytest -q checks
@@ -27,8 +33,11 @@ floorplan-check:
 	python3 checks/floorplan_check.py top $(BUILD)/souris_dmr/layout/placed.def --scan \
 	  --lef '$(KIT_LEF)' '$(BUILD)/dmr_tile/views/dmr_tile.lef' --flow flow/top/*.tcl --netlist $(BUILD)/souris_dmr/synth/synth.v
 
+# Every stage of both levels, synthesis to the final database
+VT_STAGES = synth/synth.v layout/placed.def layout/4_cts.v layout/5_route.v layout/final.def
+
 vt-check:
-	python3 checks/vt_shares.py $(BUILD)/dmr_tile/layout/placed.def $(BUILD)/souris_dmr/layout/placed.def
+	python3 checks/vt_shares.py $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$(VT_STAGES)))
 
 # Each step is name=command; the tally is the last line
 ci:
@@ -40,8 +49,10 @@ ci:
 	  "signoff-tile=signoff run signoff/dmr_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-tile" \
 	  "signoff-top=signoff run signoff/souris_dmr.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-top" \
 	  "synth=$(MAKE) --no-print-directory synth" \
-	  "place=$(MAKE) --no-print-directory place-tile views-tile place-top" \
+	  "layout=$(MAKE) --no-print-directory gds-tile views-tile final-top" \
 	  "early=$(MAKE) --no-print-directory early" \
 	  "floorplan=$(MAKE) --no-print-directory floorplan-check" \
 	  "vt=$(MAKE) --no-print-directory vt-check" \
-	  "slack=$(MAKE) --no-print-directory slack-check"
+	  "slack=$(MAKE) --no-print-directory slack-check" \
+	  "equiv=$(MAKE) -k --no-print-directory equiv-tile equiv-top equiv-bad" \
+	  "scan-shift=$(MAKE) -k --no-print-directory scan-shift-tile scan-shift-top scan-shift-bad"
