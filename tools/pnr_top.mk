@@ -2,9 +2,14 @@
 # pnr_top.mk : laypnr top layout with the hardened tiles
 # ===========================================================================
 
-HELP_TARGETS += floorplan-top place-top
+HELP_TARGETS += floorplan-top place-top cts-top route-top final-top gds-top picture-top
 HELP_floorplan-top  = die, tiles, SRAM spine, grid, pins and scan flops
 HELP_place-top      = top placement, scan chains and timing at SS
+HELP_cts-top        = top clock trunk and trees, setup and hold repair at SS and FF
+HELP_route-top      = top global route, repair and detailed route with its DRC report
+HELP_final-top      = top fill, final database, DEF and netlist, extracted timing
+HELP_gds-top        = top GDS with the kit cells and the tiles merged in
+HELP_picture-top    = picture of the top's final layout, scaled into doc/layout_top.png
 
 # ---------------------------------------------------------------------------
 # Top
@@ -32,3 +37,37 @@ $(BUILD)/souris_dmr/layout.png: $(TOP_LAYOUT)/3_place.odb flow/common/picture.tc
 .PHONY: floorplan-top place-top
 floorplan-top: $(TOP_LAYOUT)/2_scan.odb
 place-top: $(TOP_LAYOUT)/3_place.odb $(BUILD)/souris_dmr/layout.png
+
+# ---------------------------------------------------------------------------
+# Top: clock tree, routing and final views
+# ---------------------------------------------------------------------------
+
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/top/cts.tcl
+	$(call pnr_stage,4_cts,flow/top/cts.tcl,$(TOP_VARIABLES))
+	@grep -E '^(clocks: (clk|s_axil_aclk|tile) |clocks: [0-9]+ buffers|timing:|cells:|vt:)' $(@D)/4_cts.log
+
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/4_cts.odb flow/top/route.tcl
+	$(call pnr_stage,5_route,flow/top/route.tcl,$(TOP_VARIABLES))
+	@grep -E '^(timing|route):|GRT-0018|GRT-9011' $(@D)/5_route.log
+
+TOP_FINAL_FILES = $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v
+
+$(TOP_FINAL_FILES) &: $(TOP_LAYOUT)/5_route.odb flow/top/finish.tcl
+	$(call pnr_stage,6_final,flow/top/finish.tcl,$(TOP_VARIABLES))
+	@grep -E '^(timing|cells|vt):|DPL-0001' $(@D)/6_final.log
+
+# The SRAMs have no GDS in the kit and stay empty cells under their names
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow/common/stream.py
+	$(call stream,$(TOP_LAYOUT)/final.def,$@,$(KIT_MACRO_LEFS) $(TILE_VIEWS)/dmr_tile.lef,$(KIT_MACRO_GDS) $(TILE_LAYOUT)/final.gds)
+	@grep -E '^stream:' $(@D)/final_stream.log
+
+$(BUILD)/souris_dmr/layout_final.png: $(TOP_LAYOUT)/final.def flow/common/picture.tcl
+	$(call picture,$(TOP_LAYOUT)/final.def,$@,$(abspath $(TILE_VIEWS)/dmr_tile.lef),0.25)
+
+.PHONY: cts-top route-top final-top gds-top picture-top
+cts-top: $(TOP_LAYOUT)/4_cts.odb
+route-top: $(TOP_LAYOUT)/5_route.odb
+final-top: $(TOP_FINAL_FILES)
+gds-top: $(TOP_LAYOUT)/final.gds
+picture-top: $(BUILD)/souris_dmr/layout_final.png
+	magick $< -resize 1000x doc/layout_top.png
