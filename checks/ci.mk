@@ -33,11 +33,13 @@ floorplan-check:
 	python3 checks/floorplan_check.py top $(BUILD)/souris_dmr/layout/placed.def --scan \
 	  --lef '$(KIT_LEF)' '$(BUILD)/dmr_tile/views/dmr_tile.lef' --flow flow/top/*.tcl --netlist $(BUILD)/souris_dmr/synth/synth.v
 
-# Every stage of both levels, synthesis to the final database
-VT_STAGES = synth/synth.v layout/placed.def layout/4_cts.v layout/5_route.v layout/final.def
+# Every stage of both levels, synthesis to the final database; the top's
+# clock tree and route stages are read from their logs
+VT_STAGES_dmr_tile   = synth/synth.v layout/placed.def layout/4_cts.v layout/5_route.v layout/final.def
+VT_STAGES_souris_dmr = synth/synth.v layout/placed.def layout/4_cts.log layout/5_route.log layout/final.def
 
 vt-check:
-	python3 checks/vt_shares.py $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$(VT_STAGES)))
+	python3 checks/vt_shares.py $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$(VT_STAGES_$(level))))
 
 # Each step is name=command; the tally is the last line
 ci:

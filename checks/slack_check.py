@@ -11,8 +11,10 @@ from pending import open_items
 
 # Figures read from a stage log, by the suffix of the key
 #   _wns    placement: the last "wns max" line
-#   _final  final database: "final: CORNER max|min slack X" for each corner
-#   _route  detailed route: "route: N violations left by the router"
+#   _final  final database: "final: CORNER max|min slack X" for each corner,
+#           or "timing: CORNER setup X ps (...), hold Y ps (...)"
+#   _route  detailed route: "route: N violations left by the router", or
+#           "route: N router violations"
 #   _flat   flat timing: "flat: MODE CORNER max|min slack X"
 
 
@@ -25,8 +27,12 @@ def read_figures(kind, text):
     elif kind == 'final':
         for corner, check, value in re.findall(r'^final: (\w+) (max|min) slack (-?[\d.]+)', text, re.M):
             figures[f'{corner}_{"setup" if check == "max" else "hold"}'] = float(value)
+        for corner, setup, hold in re.findall(
+                r'^timing: (slow|fast) setup (-?[\d.]+) ps \([^)]*\), hold (-?[\d.]+) ps', text, re.M):
+            figures[f'{corner}_setup'] = float(setup)
+            figures[f'{corner}_hold'] = float(hold)
     elif kind == 'route':
-        values = re.findall(r'^route: (\d+) violations left by the router', text, re.M)
+        values = re.findall(r'^route: (\d+) (?:violations left by the router|router violations)', text, re.M)
         if values:
             figures['violations'] = -float(values[-1])
     elif kind == 'flat':

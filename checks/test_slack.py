@@ -1,5 +1,5 @@
 # ===========================================================================
-# test_slack.py : the layout slack check fails bad stage logs
+# test_slack.py : slack and Vt checks fail bad stage logs
 # ===========================================================================
 
 import subprocess
@@ -34,3 +34,17 @@ def test_log_without_figures_fails():
     assert code == 1
     assert 'FAIL  bad_flat: no flat figures' in out, out
     assert 'FAIL  missing_wns' in out, out
+
+
+def test_vt_share_of_stage_log_fails_above_cap():
+    result = subprocess.run([sys.executable, str(ROOT / 'checks' / 'vt_shares.py'), str(CASES / 'vt_bad.log')],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert 'SLVT 40.0% above 32.0%' in result.stdout, result.stdout
+
+
+def test_top_timing_format_is_read():
+    code, out = run(f'top_final={CASES / "top_timing_bad.log"}', f'top_route={CASES / "top_timing_bad.log"}')
+    assert code == 1
+    assert 'FAIL  top_final_fast_hold: fast_hold slack -2.0 ps' in out, out
+    assert 'FAIL  top_route: 12 router violations' in out, out

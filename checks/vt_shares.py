@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import re
 import sys
 from collections import Counter
 
@@ -11,6 +12,14 @@ from layout_db import CheckError, PHYSICAL_ONLY, netlist_cells, read_def, vt_cla
 
 
 def shares(path):
+    # A stage log gives its last "vt:" line, in tenths of a percent
+    if path.endswith('.log'):
+        lines = re.findall(r'^vt: RVT ([\d.]+)%, LVT ([\d.]+)%, SLVT ([\d.]+)%', open(path).read(), re.M)
+        if not lines:
+            raise CheckError(f'{path}: no vt line')
+        rvt, lvt, slvt = (round(10 * float(value)) for value in lines[-1])
+        return Counter(RVT=rvt, LVT=lvt, SLVT=slvt), rvt + lvt + slvt
+
     if path.endswith('.def'):
         masters = [c.master for c in read_def(path).components.values()]
     else:
@@ -45,7 +54,8 @@ def main():
             failed += 1
             continue
         parts = '  '.join(f'{name} {100.0 * counts[name] / total:5.1f}%' for name in ('RVT', 'LVT', 'SLVT', 'SRAM') if counts[name])
-        print(f'{path}: {total} cells  {parts}')
+        size = 'stage log' if path.endswith('.log') else f'{total} cells'
+        print(f'{path}: {size}  {parts}')
         slvt = 100.0 * counts['SLVT'] / total
         rvt = 100.0 * counts['RVT'] / total
         if slvt > args.max_slvt:
