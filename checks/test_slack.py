@@ -48,3 +48,9 @@ def test_top_timing_format_is_read():
     assert code == 1
     assert 'FAIL  top_final_fast_hold: fast_hold slack -2.0 ps' in out, out
     assert 'FAIL  top_route: 12 router violations' in out, out
+
+
+def test_flat_setup_miss_fails():
+    code, out = run(f'souris_dmr_flat={CASES / "flat_bad.log"}')
+    assert code == 1
+    assert 'FAIL  souris_dmr_flat_func_slow_setup: func_slow_setup slack -3.0 ps' in out, out
