@@ -89,3 +89,32 @@ foreach report {latency skew_setup skew_hold} {
   }
   close $file
 }
+
+# Mean late arrival of each group of clock pins of clk: the top's own
+# registers, the SRAMs and each tile's registers
+set groups [dict create top {} sram {}]
+foreach tile $tiles {
+  dict set groups [get_full_name $tile] {}
+}
+foreach pin [all_registers -clock_pins -clock clk] {
+  set name [get_full_name $pin]
+  set group top
+  if {[regexp {^(u_tile_\d+)/} $name whole tile_name]} {
+    set group $tile_name
+  } elseif {[get_property [get_property $pin instance] is_memory]} {
+    set group sram
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    dict lappend groups $group $arrival
+  }
+}
+foreach group [dict keys $groups] {
+  set arrivals [dict get $groups $group]
+  if {[llength $arrivals] == 0} {
+    error "flat: no clock arrivals for $group"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  puts [format "clock: %s %s %s pins %d min %.1f mean %.1f max %.1f" $mode $corner $group \
+          [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}

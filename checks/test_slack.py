@@ -54,3 +54,12 @@ def test_flat_setup_miss_fails():
     code, out = run(f'souris_dmr_flat={CASES / "flat_bad.log"}')
     assert code == 1
     assert 'FAIL  souris_dmr_flat_func_slow_setup: func_slow_setup slack -3.0 ps' in out, out
+
+
+def test_clock_balance_fails_late_tile_and_early_srams():
+    result = subprocess.run([sys.executable, str(ROOT / 'checks' / 'clock_balance.py'), str(CASES / 'clock_bad.log')],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert 'FAIL  clock_balance_func_slow_u_tile_0: mean 610.0 ps, +160.0 ps' in result.stdout, result.stdout
+    assert 'FAIL  clock_balance_func_slow_sram' in result.stdout, result.stdout
+    assert 'FAIL  clock_insertion_func_slow: latest clock pin at 640.0 ps' in result.stdout, result.stdout
