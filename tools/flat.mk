@@ -6,7 +6,7 @@ FLAT_DIR   = $(BUILD)/flat
 FLAT_MODES = func shift
 
 HELP_TARGETS += flat-timing
-HELP_flat-timing = time the top and its eight tiles flat, each mode and corner
+HELP_flat-timing = time the top and its eight tiles flat, and judge the clock balance
 
 FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_LAYOUT)/final.v) TILE_NETLIST=$(abspath $(TILE_LAYOUT)/final.v) \
               TOP_SPEF=$(abspath $(TOP_LAYOUT)/final.spef) TILE_SPEF=$(abspath $(TILE_LAYOUT)/final.spef) \
@@ -28,5 +28,6 @@ flat-timing:
 	done; \
 	python3 checks/slack_check.py $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,\
 	  souris_dmr_flat=$(FLAT_DIR)/$(mode)_$(corner).log)) || status=1; \
-	grep -h 'latency |\|skew_setup |' $(FLAT_DIR)/*.log | head -40; \
+	python3 checks/clock_balance.py $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,\
+	  $(FLAT_DIR)/$(mode)_$(corner).log)) || status=1; \
 	exit $$status
