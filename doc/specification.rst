@@ -616,9 +616,9 @@ other gets a lockup latch. In the functional mode ``scan_en`` is 0.
 11. Floorplan
 =============
 
-The outlines follow from the synthesized areas of run R03 (run table in
-``runs/``). The tile's 34,042 cells take 5,013.5 um2, which at 68% needs a
-core of 7,372 um2. The core is 98.93 um wide and 74.52 um tall, on a grid of
+The RTL is frozen at commit 8bdc924. The outlines follow from the frozen
+design's synthesized cell area (runs R03 and R08 in ``runs/``). The tile's
+34,042 cells take 5,013.5 um2, which at 68% needs a core of 7,372 um2. The core is 98.93 um wide and 74.52 um tall, on a grid of
 0.432 um (sites of 0.054 um meet M5 tracks of 0.048 um) and 0.54 um (two
 rows), with the aspect that lets four tiles and five channels fill a 2:1
 die.
@@ -637,9 +637,15 @@ to the spine.
    Item            Width (um)  Height (um)  Area (um2)
    ==============  ==========  ===========  ==========
    Tile core       98.93       74.52        7,372
+   Tile outline    98.93       75.06        7,426
    Spine           421.2       50.22        21,153
    Die             421.2       210.6        88,705
    ==============  ==========  ===========  ==========
+
+The tile's outline of 7,426 um2 and the die of 88,705 um2 are the area goals
+(``die_area_um2``) of the two levels from RTL freeze on. After freeze, an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in ``runs/``.
 
 The top's 18,191 cells (3,242 um2) and 17 macros (8,708 um2) fill 56.5% of
 the spine, against the 62% planned from 30,000 cells. A spine low enough for
@@ -666,20 +672,45 @@ The tile routes on M1 to M6 and leaves 391 of its 1,172 M6 tracks, a band
 12. Power and clock structure
 =============================
 
-The tile's grid has M1 and M2 rails, M5 straps of 0.6 um and M6 straps of
-0.288 um, with its power pins on M6. Rows in the band are fed along M5 from
-one side only, which asks for the wide M5 straps there. M5 takes rectangles
-only, so a strap cannot narrow above the band and the straps are 0.6 um wide
-over the whole tile. The
-top's grid adds M7 straps of 0.544 um at a 10.8 um pitch and an M8 and M9
-mesh of 1.6 um straps at a 21.6 um pitch, stacked down to the tiles' M6 pins
-and to the spine's own straps, with M5 straps over the SRAMs. The 3% static
-drop per rail is split into 2.25% at the top and 0.75% in the tile. The bump
-pitch and the computed drops behind that split have not been derived yet,
-because no IR analysis with a measured power has been run.
+The tile's grid has M1 and M2 rails, M5 straps of 0.6 um at 5.4 um per net
+and M6 straps of 0.288 um at 10.8 um per net, with its power pins on M6.
+The M6 straps run over the band too, so no row is more than 5.4 um of M5
+from a strap of its net. They take 6% of the band's M6 tracks, and the top's
+M7 meets them as it meets the other supply pins. M5 takes rectangles only,
+so each strap keeps one width over its whole length.
 
-``clk`` enters at the south centre. The tile's clock tree and the top's
-trunk along the spine, with a tap under each tile column feeding the two
-tile clock pins, the feeder slices and the SRAMs of that region, are not
-built yet. ``s_axil_aclk`` gets a small tree at the east end, balanced
-against ``clk`` at the shadow registers.
+The top's grid adds M7 straps of 0.544 um at a 10.8 um pitch and an M8 and
+M9 mesh of 1.6 um straps at a 21.6 um pitch, stacked down to the tiles' M6
+pins and to the spine's own straps, with M5 straps over the SRAMs. Supply
+comes from bumps. Each rail has a bump array at a 43.2 um pitch in both
+directions, the two rails' rows half a pitch apart, and every bump is a
+16 um pad over one M9 strap of its rail, fed at three points along it
+(``signoff/souris_dmr.bumps.toml``, written by ``flow/top/bumps.py``).
+
+The 3% static drop per rail is split into 2.25% at the top and 0.75% in the
+tile. The tile draws 35.0 mW at TT on the sign-off workload (4.8 W/mm2 over
+its core), and its own drop from its M6 pins is 0.58% on VDD (run R08).
+
+``clk`` enters at the south centre. Each tile has its own tree of LVT
+buffers, 140 in six levels, with an insertion of about 180 ps at SS. At the
+top, a trunk along the spine has a tap under each tile column that feeds the
+two tile clock pins, the feeder slices and the SRAMs of that region, and the
+SRAM clock pins hang on the register tree. ``s_axil_aclk`` has a small tree
+at the east end, balanced against ``clk`` at the shadow registers.
+
+The clock structure is held to the targets below, measured at each corner
+and mode by flat timing of the top with its eight tiles.
+
+.. table:: Clock targets
+
+   ===============================================  ==============================
+   Item                                             Target
+   ===============================================  ==============================
+   Mean arrival of each tile's registers            within 71.4 ps (a tenth of the
+                                                    period) of the top's registers
+   Mean arrival of the SRAM clock pins              within 71.4 ps of the top's
+                                                    registers
+   Latest clock pin of the hierarchy                600 ps
+   Registers on port paths, either level            within 30 ps of the mean
+   Clock slew at register pins, TT                  60 ps
+   ===============================================  ==============================
