@@ -1,0 +1,461 @@
+# ===========================================================================
+# cts.tcl : top clock trunk, taps, trees and repair
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/common/outline.tcl
+source $flow_dir/common/report.tcl
+
+set build $::env(BUILD_DIR)
+set views $::env(TILE_VIEWS)
+set_thread_count $::env(PNR_THREADS)
+
+# ---------------------------------------------------------------------------
+# Design and corners
+# ---------------------------------------------------------------------------
+
+# Setup and hold are repaired together, so the slow and fast libraries share
+# the session.
+read_timing_corners
+foreach corner {slow fast} {
+  read_liberty -corner $corner $views/dmr_tile_$corner.lib
+}
+
+read_db $build/3_place.odb
+read_sdc $::env(SDC)
+set_layer_parasitics
+set_dont_use $dont_use_cells
+
+# The platform's clock wire value is that of M2; the trunk and the upper
+# levels of the trees run on M5 to M7, at about a third of it.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+proc centre_of {box} {
+  global dbu
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, which clocks them
+# well ahead of the registers that they talk to. Their clock pins are taken
+# off clk here and hung on the register tree once it stands.
+set clock_net [$block findNet clk]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ne "dmr_tile"} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "clocks: [llength $sram_pins] SRAM clock pins taken off clk"
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+
+# One tap serves each tile column: both tiles' clock pins and every top
+# sink whose x is nearer that column than any other. The trunk is a
+# balanced two-level tree along the middle of the spine: a root at the die
+# centre, one branch between each pair of taps, then the taps under the
+# tiles' clock pins. Every buffer is placed where the geometry asks and
+# legalised later into the nearest bank slice or open rows.
+set spine_bottom [[odb::dbDoubleProperty_find $block spine_bottom] getValue]
+set spine_top    [[odb::dbDoubleProperty_find $block spine_top] getValue]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set die_centre   [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
+
+set tap_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dmr_tile"} {
+    set x [lindex [centre_of [[$inst findITerm clk] getBBox]] 0]
+    set x [format %.3f $x]
+    lappend column_tiles($x) $inst
+    if {$x ni $tap_x} {
+      lappend tap_x $x
+    }
+  }
+}
+set tap_x [lsort -real $tap_x]
+if {[llength $tap_x] != 4} {
+  error "cts: expected four tile columns, found [llength $tap_x]"
+}
+
+set trunk_cell BUFx12f_ASAP7_75t_R
+proc trunk_buffer {name x y input_net} {
+  global block trunk_cell
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] $name]
+  place_inst -name $name -location [list $x $y]
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+set root_net [trunk_buffer clk_root $die_centre $spine_middle $clock_net]
+set west_net [trunk_buffer clk_branch_west \
+                [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] $spine_middle $root_net]
+set east_net [trunk_buffer clk_branch_east \
+                [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}] $spine_middle $root_net]
+set tap_nets {}
+foreach x $tap_x branch [list $west_net $west_net $east_net $east_net] column {0 1 2 3} {
+  lappend tap_nets [trunk_buffer clk_tap_$column $x $spine_middle $branch]
+}
+
+# Sinks to the nearest tap by x
+set moved 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clk_root* [$inst getName]]} {
+    continue
+  }
+  set x [lindex [centre_of [$inst getBBox]] 0]
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $tap_x $column]) < abs($x - [lindex $tap_x $nearest])} {
+      set nearest $column
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $nearest]
+  incr moved
+}
+foreach net $tap_nets column {0 1 2 3} {
+  puts [format "clocks: tap %d at x %.1f um drives %d sinks" $column [lindex $tap_x $column] [$net getITermCount]]
+}
+
+detailed_placement
+foreach name {clk_root clk_branch_west clk_branch_east clk_tap_0 clk_tap_1 clk_tap_2 clk_tap_3} {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  lassign [centre_of [$inst getBBox]] x y
+  puts [format "clocks: %s at (%.1f, %.1f) um" $name $x $y]
+}
+set_dont_touch [get_nets {clk clk_root_out clk_branch_west_out clk_branch_east_out}]
+
+# ---------------------------------------------------------------------------
+# Trees below the taps and for s_axil_aclk
+# ---------------------------------------------------------------------------
+
+# The trunk is kept by dont_touch, and the tree builder grows one tree
+# below the four taps, balanced as a whole with the clock gates' branches.
+# It reads each tile's insertion delay from max_clock_tree_path in the
+# tile's timing view, so the tile clock pins are reached that much early.
+# The tree is built for skew alone: built for timing it left registers 55 ps
+# before the mean. Clusters of 20 um at most keep a leaf buffer near its
+# registers; one register 38 um from its leaf came 47 ps late once routed.
+set_dont_touch [get_cells {clk_root clk_branch_west clk_branch_east clk_tap_*}]
+clock_tree_synthesis -tree_buf {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 20 -no_inverters -no_timing -sink_clustering_max_diameter 20
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ---------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own, a twin of the leaf buffer that
+# drives the registers nearest its clock pin, fed from the same net, so it
+# is clocked with the registers around it. Hung on the leaf itself, the
+# SRAM pins' 25 fF each slowed that leaf's edges to 118 ps at typical.
+proc leaf_nets {net} {
+  set leaves {}
+  set has_sink 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
+    } elseif {![$master isBlock]} {
+      set has_sink 1
+    }
+  }
+  if {$has_sink} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set leaves {}
+foreach net $tap_nets {
+  lappend leaves {*}[leaf_nets $net]
+}
+set sram_insts [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]]
+set index 0
+foreach sram $sram_insts {
+  set pins {}
+  foreach iterm $sram_pins {
+    if {[$iterm getInst] eq $sram} {
+      lappend pins $iterm
+    }
+  }
+  lassign [centre_of [[lindex $pins 0] getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 1e9
+  foreach net $leaves {
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      lassign [centre_of [[$load getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set name clk_sram_$index
+  incr index
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  place_inst -name $name -location [list $pin_x $pin_y]
+  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block ${name}_out]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $pins {
+    $iterm connect $twin_net
+  }
+  puts [format "clocks: %s on %s beside %s, nearest register %.1f um away" \
+          [$sram getName] $name [$leaf_buffer getName] $best_distance]
+}
+
+# The twins load a few nets more, so the trees are evened out again
+repair_clock_tree -max_skew 15 -no_timing -rounds 4
+
+# ---------------------------------------------------------------------------
+# Port registers and s_axil_aclk against the mean arrival
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival of each register, macros left out as sign-off leaves them
+set block_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend block_masters [$master getName]
+    }
+  }
+}
+proc register_latencies {clock corner} {
+  global block_masters
+  set latencies {}
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] $corner] {
+    if {[get_property [$pin instance] ref_name] ni $block_masters} {
+      dict set latencies $pin $time
+    }
+  }
+  return $latencies
+}
+
+proc mean_latency {clock corner} {
+  set latencies [register_latencies $clock $corner]
+  expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}
+}
+
+# Registers with a path from an input or to an output; scan_en is held
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                       [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
+}
+
+# Spread of each clock's registers about their mean arrival, for all of
+# them and for those on port paths, which the port budgets count from
+proc report_clock_spread {} {
+  set port_cells [port_registers]
+  foreach clock {clk s_axil_aclk} {
+    foreach corner {slow fast} {
+      set latencies [register_latencies $clock $corner]
+      set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+      set low 0.0
+      set high 0.0
+      set worst 0.0
+      set worst_name ""
+      set count 0
+      dict for {pin time} $latencies {
+        set offset [expr {$time - $mean}]
+        set low  [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $port_cells $name]} {
+          incr count
+          if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_name $name
+          }
+        }
+      }
+      puts [format "clocks: %s %s mean %.1f ps, registers %+.1f to %+.1f ps, %d on port paths at most %+.1f ps (%s)" \
+              $clock $corner $mean $low $high $count $worst $worst_name]
+    }
+  }
+}
+
+# The port budgets count from the mean arrival, and sign-off holds the
+# registers on port paths to 5% of the period from it. Those that the tree
+# left over 15 ps early at the slow corner, the output stage's among them
+# at -39 ps, get one buffer ahead of their clock pins for each leaf net.
+set port_cells [port_registers]
+set latencies [register_latencies clk slow]
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set early {}
+dict for {pin time} $latencies {
+  if {$time - $mean < -15 && [dict exists $port_cells [get_full_name [$pin instance]]]} {
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+dict for {net pins} $early {
+  set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
+                    -buffer_name port_skew_$index -net_name port_skew_$index]
+  incr index
+}
+puts "clocks: $index buffers delay [llength [concat {*}[dict values $early]]] early port registers"
+estimate_parasitics -placement
+
+# The AXI4-Lite tree is a few levels deep, against the trunk and taps of
+# clk. A chain of buffers at its root, in the east end of the spine above
+# its pin, brings its registers to the mean arrival of clk at the slow
+# corner; buffers track the trunk closely enough across corners.
+set core_mean [mean_latency clk slow]
+set axil_pin_x [lindex [centre_of [[$block findBTerm s_axil_aclk] getBBox]] 0]
+set delay_cell BUFx4_ASAP7_75t_R
+set stage 0
+while {1} {
+  set gap [expr {$core_mean - [mean_latency s_axil_aclk slow]}]
+  if {$stage > 0 && $gap < $stage_delay / 2} {
+    break
+  }
+  if {$stage >= 40} {
+    error "cts: s_axil_aclk is still $gap ps ahead of clk after 40 stages"
+  }
+  set before [mean_latency s_axil_aclk slow]
+  set buffer [insert_buffer -buffer_cell $delay_cell -net s_axil_aclk \
+                -location [list $axil_pin_x [expr {$spine_bottom + 3.0}]] \
+                -buffer_name axil_delay_$stage -net_name axil_delay_$stage]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  set stage_delay [expr {[mean_latency s_axil_aclk slow] - $before}]
+  incr stage
+}
+foreach corner {slow fast} {
+  puts [format "clocks: %s mean arrival clk %.1f ps, s_axil_aclk %.1f ps, %d delay stages" \
+          $corner [mean_latency clk $corner] [mean_latency s_axil_aclk $corner] $stage]
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Constraints behind the tree
+# ---------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC finds only once the tree is marked built.
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+report_clock_spread
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# scan_en is held by case analysis in this mode, and its port net ran
+# 330 um from the south pin to both halves of its buffer tree, unrepaired.
+# A buffer where the pin's wire enters the spine takes the whole load.
+set scan_pin_x [lindex [centre_of [[$block findBTerm scan_en] getBBox]] 0]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net scan_en \
+  -location [list $scan_pin_x [expr {$spine_bottom + 3.0}]] \
+  -buffer_name scan_en_entry -net_name scan_en_entry
+# Slews are kept 20% under their limits here, because some scan wires come
+# out longer once routed, and one SI pin then reached 340 ps against 320.
+repair_design -case_ports -slew_margin 20
+
+# Every input port that switches meets a buffer first. The placed netlist
+# had s_axis_tvalid and m_axis_tready straight on gates; the new buffers are
+# held so that later repairs keep them.
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [string map {[ _ ] _} [get_full_name $port]]
+    set_dont_touch [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [$net getName] \
+                      -buffer_name port_$name -net_name port_$name]
+    puts "clocks: port buffer on [get_full_name $port]"
+  }
+}
+# Flat timing read the scan inputs' hold into the tiles 6 to 10 ps worse
+# than the tile's timing view, so the top keeps 15 ps in hand.
+repair_timing -setup -hold -hold_margin 15
+detailed_placement
+check_placement
+global_connect
+
+write_db $build/4_cts.odb
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "timing: %s setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $corner \
+          [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+          [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+report_clock_spread
+
+# The tiles' registers follow their clock pins by the view's insertion
+# delay, which the latency report adds in
+foreach corner {slow fast} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dmr_tile"} {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins [$inst getName]/clk]}
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text whole early late]} {
+        lappend arrivals [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  puts [format "clocks: tile clock pins %s %.1f to %.1f ps" $corner \
+          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  report_clock_latency -include_internal_latency -digits 1 -scenes $corner
+}
+report_cell_mix $block [expr {[[$block getDieArea] dx] / double($dbu) * ($spine_top - $spine_bottom)}]
+report_slack $build/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/cts_hold.rpt

@@ -1,0 +1,105 @@
+# ===========================================================================
+# route.tcl : top global route, repair and detailed route
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/common/outline.tcl
+source $flow_dir/common/report.tcl
+
+set build $::env(BUILD_DIR)
+set views $::env(TILE_VIEWS)
+set_thread_count $::env(PNR_THREADS)
+
+# ---------------------------------------------------------------------------
+# Design and corners
+# ---------------------------------------------------------------------------
+
+# Slow and fast share the session.
+read_timing_corners
+foreach corner {slow fast} {
+  read_liberty -corner $corner $views/dmr_tile_$corner.lib
+}
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_dont_use $dont_use_cells
+
+# Signals and clocks route on M2 to M7, with M1 left to the cells' pins;
+# M8 and M9 carry only the power mesh.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ASAP7's technology LEF has no antenna rules, so no antenna repair runs
+
+# ---------------------------------------------------------------------------
+# Global route and repair
+# ---------------------------------------------------------------------------
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "timing: %s, %s setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $stage $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# A route with overflow stops the stage here, before any detailed routing
+# The SDC is read again on each new set of wires, since the register that
+# it takes for the mean clock arrival moves with them.
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+report_corners "global route"
+
+# Repair on the global routes, then a whole new global route. Routing only
+# the touched nets again sent the long lanes along the spine round the
+# crowded rows and cost 50 ps of setup.
+repair_timing -setup -hold -hold_margin 15
+detailed_placement
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+report_corners "global route repaired"
+report_slack $build/groute_paths.rpt
+
+# Detailed routing only on a layout that nearly meets the clock: a setup
+# miss of over 5% of the period is mended first.
+set setup_slack [worst_slack -max]
+if {$setup_slack < -36} {
+  error "route: setup slack $setup_slack ps at global route, detailed routing not started"
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# Hold that the global routes foretold wrongly is mended on extracted
+# wires, and the touched nets are routed again. Its slew repair is left
+# out: it chased the slews of a crosstalk estimate that no Liberty or SDC
+# limit sets on 3,000 pins and cost 30 ps of setup.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+read_sdc $::env(SDC)
+repair_routed_timing -skip_design -rounds 2 -hold_margin 15 \
+  -route_args [list -output_drc $build/route_drc.rpt]
+global_connect
+
+# Extraction drops the router's patches, so the database is written first
+write_db $build/5_route.odb
+
+extract_parasitics -for_timing
+report_corners "routed"
+set markers [open $build/route_drc.rpt]
+puts "route: [regexp -all {violation type:} [read $markers]] router violations in route_drc.rpt"
+close $markers
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set spine_height [expr {[[odb::dbDoubleProperty_find $block spine_top] getValue] - \
+                        [[odb::dbDoubleProperty_find $block spine_bottom] getValue]}]
+report_cell_mix $block [expr {[[$block getDieArea] dx] / double($dbu) * $spine_height}]
