@@ -50,7 +50,7 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/4_cts.odb flow/top/route.tcl
 	$(call pnr_stage,5_route,flow/top/route.tcl,$(TOP_VARIABLES))
 	@grep -E '^(timing|route):|GRT-0018|GRT-9011' $(@D)/5_route.log
 
-TOP_FINAL_FILES = $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v
+TOP_FINAL_FILES = $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
 
 $(TOP_FINAL_FILES) &: $(TOP_LAYOUT)/5_route.odb flow/top/finish.tcl
 	$(call pnr_stage,6_final,flow/top/finish.tcl,$(TOP_VARIABLES))
