@@ -7,10 +7,14 @@ design  = "design.json"
 
 related_clocks = [["clk", "s_axil_aclk"]]
 
+# Build folder, so that a layout built elsewhere can be judged (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/souris_dmr/synth/synth.v"
-def   = "build/souris_dmr/layout/final.def"
-gds   = "build/souris_dmr/layout/final.gds"
+synth = "$build/souris_dmr/synth/synth.v"
+def   = "$build/souris_dmr/layout/final.def"
+gds   = "$build/souris_dmr/layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -105,13 +109,13 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "dmr_tile"
-lef  = "build/dmr_tile/views/dmr_tile.lef"
-gds  = "build/dmr_tile/layout/final.gds"
+lef  = "$build/dmr_tile/views/dmr_tile.lef"
+gds  = "$build/dmr_tile/layout/final.gds"
 
 [macro.lib]
-slow    = "build/dmr_tile/views/dmr_tile_slow.lib"
-typical = "build/dmr_tile/views/dmr_tile_typical.lib"
-fast    = "build/dmr_tile/views/dmr_tile_fast.lib"
+slow    = "$build/dmr_tile/views/dmr_tile_slow.lib"
+typical = "$build/dmr_tile/views/dmr_tile_typical.lib"
+fast    = "$build/dmr_tile/views/dmr_tile_fast.lib"
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -164,3 +168,30 @@ reason = "the upper four bits of each output container are driven 0 (specificati
 what   = "constant_output"
 names  = ["s_axil_bresp[1]", "s_axil_bresp[0]", "s_axil_rresp[1]", "s_axil_rresp[0]"]
 reason = "every response is OKAY (specification, section 9)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wdata[28]",
+  "s_axil_wdata[27]", "s_axil_wdata[26]", "s_axil_wdata[25]", "s_axil_wdata[24]",
+  "s_axil_wdata[23]", "s_axil_wdata[22]", "s_axil_wdata[21]", "s_axil_wdata[20]",
+  "s_axil_wdata[19]", "s_axil_wdata[18]", "s_axil_wdata[17]", "s_axil_wdata[16]",
+  "s_axil_wdata[15]", "s_axil_wdata[14]", "s_axil_wdata[13]", "s_axil_wdata[12]",
+  "s_axil_wdata[11]", "s_axil_wdata[10]", "s_axil_wdata[9]",  "s_axil_wdata[8]",
+  "s_axil_wstrb[3]",  "s_axil_wstrb[2]",  "s_axil_wstrb[1]",
+]
+reason = "every writable field lies in bits 7 to 0, so the upper data bytes and their strobes are ignored (specification, section 9)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "s_axil_rdata[31]", "s_axil_rdata[29]", "s_axil_rdata[28]", "s_axil_rdata[27]",
+  "s_axil_rdata[25]", "s_axil_rdata[24]", "s_axil_rdata[23]", "s_axil_rdata[21]",
+  "s_axil_rdata[20]", "s_axil_rdata[17]",
+]
+reason = "bits above 15 are the ID register's block code or unused, and these are 0 in every register (specification, section 9)"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_2_1817", "scan_lockup_3_1835"]
+reason = "lockup latches where a scan chain passes from the s_axil_aclk tree to the clk tree (specification, section 10)"
