@@ -137,12 +137,13 @@ lint-verilator:
 # Picture for the README
 # ---------------------------------------------------------------------------
 
-# Scaled from the top's placed layout picture; committed as doc/layout.png
+# Scaled from the final layout pictures of both levels
 .PHONY: picture
 HELP_TARGETS += picture
-HELP_picture = scale the top's layout picture into doc/layout.png
-picture: $(BUILD)/souris_dmr/layout.png
-	magick $< -resize 800x doc/layout.png
+HELP_picture = scale both levels' final layout pictures into doc/
+picture: $(BUILD)/souris_dmr/layout_final.png $(BUILD)/dmr_tile/layout.png
+	magick $(BUILD)/souris_dmr/layout_final.png -resize 800x doc/layout.png
+	magick $(BUILD)/dmr_tile/layout.png -resize 800x doc/layout_tile.png
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -88,12 +88,12 @@ covers each one.
    |     |                                        |          | um, re-derived from measured areas   |                                  |
    |     |                                        |          | at RTL freeze. Floorplan.            |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
-   | 10  | Rows in the 23 um M6 band left to the  | Serious  | Widened M5 straps in the band. The   | Tile sign-off ``ir`` with the    |
-   |     | top are fed along stock M5 straps from |          | split of 2.25% at the top and 0.75%  | band in place, per-level drop in |
-   |     | one side, which drops about 0.74% at   |          | in the tile is the specification's,  | the run record. Not run.         |
-   |     | 1.6 W/mm2 and 0.9% to 1.2% at the      |          | and its derivation from computed     |                                  |
-   |     | tile's likely density, the tile's      |          | drops is still to be added. Power    |                                  |
-   |     | whole share.                           |          | plan.                                |                                  |
+   | 10  | Rows in the 23 um M6 band left to the  | Serious  | M5 straps of 0.6 um, and M6 straps   | Tile sign-off ``ir``: 2.1% with  |
+   |     | top are fed along stock M5 straps from |          | of the tile over the band as well,   | wide M5 straps alone, 0.58% with |
+   |     | one side, which drops about 0.74% at   |          | 10.8 um per net, which the top's M7  | the M6 straps over the band      |
+   |     | 1.6 W/mm2 and 0.9% to 1.2% at the      |          | meets. The split of 2.25% at the top | (R08). Passes in the tile.       |
+   |     | tile's likely density, the tile's      |          | and 0.75% in the tile is the         |                                  |
+   |     | whole share.                           |          | specification's. Section 12.         |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 11  | Lane k's first block needs lane k-1's  | Minor    | Smoothed block row J is applied in   | ``workload`` over at least eight |
    |     | last block of the previous block row,  |          | block row J+3. The two-port macro    | block rows against the model,    |
@@ -126,7 +126,7 @@ covers each one.
    | 15  | The crossing between ``clk`` and       | Serious  | At most 20 ps of skew between the    | Sign-off setup and hold of the   |
    |     | ``s_axil_aclk`` has no allowance for   |          | clock ports, stated for integration  | top at SS and FF with the        |
    |     | skew between the two clock ports on    |          | and added to the uncertainty of      | crossing uncertainty in the      |
-   |     | the chip, so a short crossing path     |          | every path between the two clocks,   | constraints. Not run.            |
+   |     | the chip, so a short crossing path     |          | every path between the two clocks,   | constraints. Passes (R06).       |
    |     | that meets hold with the 8 ps          |          | setup and hold, in both directions.  |                                  |
    |     | uncertainty can fail once the ports    |          | Specification, section 7.1.          |                                  |
    |     | are skewed.                            |          |                                      |                                  |
@@ -143,6 +143,8 @@ samples per 1,000 clocks and a worst latency of 23 clocks. The
 same RTL. Runs marked Passes are those. The floorplan check passes the
 macro orientations, the tile's utilization and the channels, and the top's global route after
 placement has no overflow at the macro pin edges or elsewhere (run record
-R04). The top's spine is at 56.5% against 62%, so finding 9 is open. The tile's IR drop and the sign-off timing of the
-crossing have not been run. The sign-off ``macros`` check of finding 11 has
-not been run either.
+R04). The top's spine is at 56.5% against 62%, so finding 9 is open. The tile's
+whole sign-off run of R08 gives a drop of 0.58% in the tile (finding 10). The
+top's whole sign-off run of R06 meets setup and hold at SS and FF with the
+crossing uncertainty of finding 15, and its ``macros`` check passes
+(finding 11).
