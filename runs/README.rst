@@ -11,9 +11,11 @@ Souris-DMR run table
 
 Every run that decided something is listed below, failed ones too, with the
 record that holds its paths, diagnosis and fix. Slacks are setup at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps uncertainty. Hold is not
-timed before the clock tree, and detailed routing has not been run, so the
-hold and DRC columns are empty. Area is the synthesized cell area.
+corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps uncertainty. Hold is
+timed from the clock tree on and router markers are counted from detailed
+routing on, so both columns are empty before R06; R06's hold is the worse of
+SS and FF. Area is the synthesized cell area, and for R06 the routed cell
+area with the clock tree and repairs.
 
 .. table:: Runs
 
@@ -27,11 +29,12 @@ hold and DRC columns are empty. Area is the synthesized cell area.
    R03     top     6           placement    -275       -21.2     --    83,720    --    3,242
    R04     top     6           placement    +39        0         --    0         --    3,242
    R05     both    6           mutants      --         --        --    --        --    --
+   R06     top     6           routed       +27        0         +5    0         1360  5,447
    R07     both    6           coverage     --         --        --    --        --    --
    ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
 
 The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
 ``r03_place_six_bins.rst``, ``r04_top_spine_room.rst``,
-``r05_mutants.rst`` and ``r07_coverage.rst``. R02 ran on scratch netlists from the project's
+``r05_mutants.rst``, ``r06_top_route.rst`` and ``r07_coverage.rst``. R02 ran on scratch netlists from the project's
 synthesis rules. R03 and R04 ran from the committed build rules with the RTL of
 commit 8bdc924, R04 with the top floorplan of commit 740dd42.
