@@ -223,12 +223,7 @@ foreach sram $sram_insts {
   set leaf_buffer [[$best getFirstOutput] getInst]
   set name clk_sram_$index
   incr index
-  # The two-port macro's two clock pins outgrow a small leaf buffer's slew
-  set master [$leaf_buffer getMaster]
-  if {[llength $pins] > 1} {
-    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-  }
-  set twin [odb::dbInst_create $block $master $name]
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
   place_inst -name $name -location [list $pin_x $pin_y]
   [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   set twin_net [odb::dbNet_create $block ${name}_out]

@@ -151,9 +151,7 @@ foreach inst [$block getInsts] {
     place_macro -macro_name [$inst getName] -location [list $x $ram_bottom] -orientation MY
     set slice_left($bank) [expr {$x + $low_width}]
   } else {
-    # Rounded down, with 0.1 um kept to the next bank's macro, since a
-    # rounded-up edge left it 0.01 um away
-    set x [expr {floor(($x + $bank_pitch - $high_width - 0.1) / 0.054) * 0.054}]
+    set x [snap [expr {$x + $bank_pitch - $high_width}] 0.054]
     place_macro -macro_name [$inst getName] -location [list $x $ram_bottom] -orientation R0
     set slice_right($bank) $x
   }

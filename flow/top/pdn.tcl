@@ -22,9 +22,7 @@ set spine_top    [[odb::dbDoubleProperty_find $block spine_top] getValue]
 # pitch.
 set m6_pitch 5.4
 set m6_offset [expr {$spine_bottom + $m6_pitch / 4}]
-# Straps of one net come a whole pitch apart, so a count by half pitches ran
-# the spine's M6 into the upper tiles and crowded the vias onto their pins
-set m6_count [expr {int(($spine_top - $m6_offset) / $m6_pitch)}]
+set m6_count [expr {int(($spine_top - $m6_offset) / ($m6_pitch / 2))}]
 
 define_pdn_grid -name die -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
