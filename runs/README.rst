@@ -15,7 +15,9 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps uncertainty. Hold is
 timed from the clock tree on and router markers are counted from detailed
 routing on, so both columns are empty before R06; R06's hold is the worse of
 SS and FF. Area is the synthesized cell area, and for R06 the routed cell
-area with the clock tree and repairs.
+area with the clock tree and repairs, and likewise for R08 and R09. The
+slacks of R08 and R09 are the sign-off's, and their DRC column is the
+sign-off's DRC.
 
 .. table:: Runs
 
@@ -31,10 +33,13 @@ area with the clock tree and repairs.
    R05     both    6           mutants      --         --        --    --        --    --
    R06     top     6           routed       +27        0         +5    0         1360  5,447
    R07     both    6           coverage     --         --        --    --        --    --
+   R08     tile    6           GDS          +12        0         +9    0         0     5,745
+   R09     top     6           GDS          +26        0         +13   0         0     5,347
    ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
 
 The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
 ``r03_place_six_bins.rst``, ``r04_top_spine_room.rst``,
-``r05_mutants.rst``, ``r06_top_route.rst`` and ``r07_coverage.rst``. R02 ran on scratch netlists from the project's
+``r05_mutants.rst``, ``r06_top_route.rst``, ``r07_coverage.rst``,
+``r08_tile_route.rst`` and ``r09_top_signoff.rst``. R02 ran on scratch netlists from the project's
 synthesis rules. R03 and R04 ran from the committed build rules with the RTL of
 commit 8bdc924, R04 with the top floorplan of commit 740dd42.

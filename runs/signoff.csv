@@ -1,0 +1,29 @@
+name,figure,value
+dmr_tile,bench_latency_cycles,23
+dmr_tile,bench_samples_per_kclk,8000
+dmr_tile,cell_area_um2,5744.55
+dmr_tile,core_area_um2,7372.11
+dmr_tile,die_area_um2,7425.54
+dmr_tile,excepted_endpoints,0
+dmr_tile,exceptions,2
+dmr_tile,hold_slack_ns,0.009492
+dmr_tile,period_ns,0.714
+dmr_tile,power_mw,35.0109
+dmr_tile,setup_slack_ns,0.012324
+dmr_tile,synth_cells,34042
+dmr_tile,timed_endpoints,28798
+dmr_tile,wire_length_um,137052
+souris_dmr,bench_latency_cycles,23
+souris_dmr,bench_samples_per_kclk,8000
+souris_dmr,cell_area_um2,5346.65
+souris_dmr,core_area_um2,21152.7
+souris_dmr,die_area_um2,88704.7
+souris_dmr,excepted_endpoints,0
+souris_dmr,exceptions,2
+souris_dmr,hold_slack_ns,0.013256
+souris_dmr,period_ns,0.714
+souris_dmr,power_mw,117.469
+souris_dmr,setup_slack_ns,0.025624
+souris_dmr,synth_cells,18191
+souris_dmr,timed_endpoints,36210
+souris_dmr,wire_length_um,663945

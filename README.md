@@ -14,48 +14,68 @@ holds the line buffers (16 SRAMs), the feeder, a two-port confidence store
 and the AXI4-Lite registers in a spine between two rows of four hardened
 tiles `dmr_tile`, one per 256-pixel lane.
 
-![Top-level placement](doc/layout.png)
+![Top-level layout](doc/layout.png)
 
-The picture is the top after placement (run R04), scaled by `make picture`.
+The picture is the routed top with its eight tiles (run R09), scaled by
+`make picture`; `doc/layout_tile.png` shows the routed tile.
 
 ## Targets and results
 
-The figures below come from the runs of the RTL at commit 8bdc924 with the
-top floorplan of commit 740dd42 (records R01 to R04 in `runs/`). Nothing has been detail-routed or signed off yet.
+The RTL is frozen at commit 8bdc924. The figures below come from the layouts
+that the flow of commit 88b72d8 builds from it: the tile of run R08 and the
+top of run R09, each judged by a whole run of the sign-off command and by
+the own checks. Neither level is signed off yet; the open items are listed
+below and in `signoff/pending`. Top-level figures rest on the tile's timing
+views and on the typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 8,000 samples per 1,000 clocks | 8,000 | bench `workload` |
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
-| Bench runs, bit-exact against the model | all pass | 10 of 10 | `make bench` |
-| Mutants caught (sign-off draw) | 26 of 30 and 14 of 20 | passed at both levels, survivors in R05 | sign-off `mutants` |
-| Core clock at placement, tile | 714 ps | met (WNS 0) | R03 |
-| Core clock at placement, top | 714 ps, WNS no worse than -36 ps | met (WNS +39 ps), no global-route overflow | R04 |
-| Tile cells | about 34,000 | 34,042 synthesized, `N_BINS` 6 | R01, R03 |
-| Top own cells | about 30,000 | 18,191 synthesized | R03 |
-| Starting utilization, tile | 68% | 68.3% | R03 |
+| Bench runs, bit-exact against the model | all pass | 11 of 11 | `make bench` |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07 |
+| Mutants caught (sign-off draw) | 26 of 30 and 14 of 20 | tile 30 and 19, top 29 and 19 | R07 |
+| Core clock, tile, sign-off | 714 ps at SS and FF | setup +12.3 ps, hold +9.5 ps | R08 |
+| Core clock, top, sign-off | 714 ps at SS and FF | met in both modes at SS, TT and FF | R09 |
+| Flat timing, top with eight tiles | no negative slack | setup +9.0 ps, hold +9.5 ps between registers | R09 |
+| Clock balance, group means | within 71.4 ps of the top's registers | tiles -10.7 to +65.2 ps, SRAMs -18.4 ps | R09 |
+| Latest clock pin | at most 600 ps | 524 ps at SS | R09 |
+| Router markers, DRC, LVS, tile | none | 0, 0, passes | R08 |
+| Static IR drop, tile | 0.75% | 0.58% (4.1 mV) | R08 |
+| Static IR drop, top | 2.25% | open: 2.7% to 4.3% on VDD as read with each tile and SRAM drawn at one node | R09 |
+| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top | R09 |
+| Equivalence, routed netlist and RTL | equivalent | both levels | R09 |
+| Tile cells | about 34,000 | 34,042 synthesized, 36,322 placed | R08 |
+| Top own cells | about 30,000 | 18,191 synthesized, 32,024 placed | R09 |
+| Starting utilization, tile | 68% | 68.0% | R03 |
 | Starting utilization, top spine | 62% | 56.5%, open | R03 |
 | Die | 2:1, channels at most 10 um | 421.2 x 210.6 um, channels 5.1 um | R03 |
-| SLVT share | at most 32% of cells | tile 5.1%, top 11.3% at placement | R03, R04 |
+| SLVT share | at most 32% of cells at every stage | tile 5.6%, top 10.2% after routing | R08, R09 |
 | RVT share after recovery | at least 35% | not yet (ECO not run) | |
-| Static IR drop | 0.75% tile, 2.25% top | not yet measured | |
-| Sign-off | SIGNOFF PASS at every level | not run beyond the early checks | |
+| Sign-off | SIGNOFF PASS at every level | not yet: see the status below | R08, R09 |
 
 ## Status
 
 Closed: the specification and reference model, the full RTL of both levels
-at size, the self-checking testbench (ten runs, bit-exact, throughput and
-latency measured), constraints of both modes, synthesis of both levels, and
-the floorplan, power grid, scan (8 chains a tile, 4 at the top) and
-placement of both levels at 714 ps, with no global-route overflow.
-The early sign-off (constraints, exceptions, taps) passes on both placed
-layouts.
+(frozen), the self-checking testbench, constraints of both modes, synthesis,
+floorplan, power grid, scan (8 chains a tile, 4 at the top, lockup latches),
+placement, clock trees, routing, fill and GDS of both levels, the tile's
+hand-off views, and the own checks: scan shift through every chain at both
+levels, the four-state reset check, equivalence of each level's routed
+netlist, flat timing and clock balance across the hierarchy, Vt shares at
+every stage, and the floorplan and scan targets. The tile's last whole
+sign-off run passed every check and failed only on a pending row that no
+longer applied, which has been removed; its figures are recorded in
+`runs/signoff.csv`.
 
-Open: the top's spine utilization is 56.5% against 62%, because the top's
-own cells came to 18,191 against the estimate of 30,000 and the spine cannot
-be lower than its SRAMs (R03, listed in `signoff/pending`). Clock trees, routing, GDS, the full
-sign-off, IR drop, the Vt-recovery ECO and the hand-off views are not built
-yet. The specification, interface datasheet and review table are in `doc/`.
+Open: the top's static IR drop as the sign-off command measures it, which
+draws each tile and SRAM at one node (listed as a fault of the check's
+model; no own stand-in yet); the top's check of its levels, which needs a
+passing tile run of the same GDS; one input register's clock skew (36.0 ps
+against 35.7 ps) and clock-pin slew (60.5 ps against 60 ps); the slew of the top's scan enable tree (723 ps
+against 320 ps at 17 pins) and 28 top ports without a buffer; the spine
+utilization of 56.5% against 62%; the Vt-recovery ECO. Each is listed in
+`signoff/pending` with its figure.
 
 ## Building
 
@@ -65,10 +85,14 @@ The test command, which CI runs on a clean checkout, is
 
 It runs the model's self-checks, the tests of the project's own checks,
 lint, the four-state reset check, the sign-off command on the design, bench
-and mutants of each level, synthesis
-and placement of both levels, the early sign-off, and the floorplan, Vt and
-placement-slack checks, and ends with a pass and fail count. `make help`
-lists every target.
+and mutants of each level, synthesis, the layout of both levels through
+detailed routing (the tile to GDS), the early sign-off, the floorplan, Vt,
+slack and router-marker checks, equivalence of each level's routed netlist
+with its RTL, and scan shift through every chain, and ends with a pass and
+fail count. `make signoff` builds both levels from a clean checkout to GDS
+and runs the sign-off command and every own check; `make handoff` collects
+GDS, LEF, Liberty, netlist, SPEF and SDC of each level. `make help` lists
+every target.
 
 Needed tools: the installed `signoff` command (the project's sign-off, 1.6d),
 the synthesis, place-and-route, simulation and equivalence tools named with
@@ -84,8 +108,8 @@ Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | floorplan, power grid, scan and placement scripts by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts by level |
 | `tools/` | make includes and the synthesis script of the team's tools |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `checks/` | own checks: floorplan and scan targets, Vt shares, slack, CI steps |
+| `checks/` | own checks: floorplan and scan targets, Vt shares, slack, flat timing, clock balance, scan shift, CI steps |
 | `runs/` | run table and run records |
