@@ -48,8 +48,8 @@ ci:
 	  "checks=$(MAKE) --no-print-directory checks-test" \
 	  "lint=$(MAKE) --no-print-directory lint" \
 	  "xreset=$(MAKE) --no-print-directory xreset xreset-bad" \
-	  "signoff-tile=signoff run signoff/dmr_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-tile" \
-	  "signoff-top=signoff run signoff/souris_dmr.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-top" \
+	  "signoff-tile=signoff run signoff/dmr_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-tile" \
+	  "signoff-top=signoff run signoff/souris_dmr.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-top" \
 	  "synth=$(MAKE) --no-print-directory synth" \
 	  "layout=$(MAKE) --no-print-directory gds-tile views-tile final-top" \
 	  "early=$(MAKE) --no-print-directory early" \

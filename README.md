@@ -84,8 +84,8 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It runs the model's self-checks, the tests of the project's own checks,
-lint, the four-state reset check, the sign-off command on the design, bench
-and mutants of each level, synthesis, the layout of both levels through
+lint, the four-state reset check, the sign-off command on the design, bench,
+mutants and coverage of each level, synthesis, the layout of both levels through
 detailed routing (the tile to GDS), the early sign-off, the floorplan, Vt,
 slack and router-marker checks, equivalence of each level's routed netlist
 with its RTL, and scan shift through every chain, and ends with a pass and
