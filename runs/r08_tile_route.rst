@@ -90,7 +90,12 @@ The sign-off run of layout C gave the figures below.
 ========
 
 The whole sign-off run of layout D passed every check but ``record``, which
-asks for a committed row of the run's figures in ``runs/signoff.csv``. Its
+asks for a committed row of the run's figures in ``runs/signoff.csv``. A
+run with ``--record`` wrote that row, and the next whole run of the same
+layout, with the stale open item removed, gave::
+
+   SIGNOFF PASS dmr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+ Its
 drop is 4.1 mV (0.58%) on VDD against the tile's share of 0.75%. The run
 took 53 minutes on eight cores, most of it in the workload on the routed
 netlist for power and in the gate-level bench runs.

@@ -52,7 +52,7 @@ views and on the typical-only SRAM views, so they are estimates.
 | Die | 2:1, channels at most 10 um | 421.2 x 210.6 um, channels 5.1 um | R03 |
 | SLVT share | at most 32% of cells at every stage | tile 5.6%, top 10.2% after routing | R08, R09 |
 | RVT share after recovery | at least 35% | not yet (ECO not run) | |
-| Sign-off | SIGNOFF PASS at every level | not yet: see the status below | R08, R09 |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not yet, see the status below | R08, R09 |
 
 ## Status
 
@@ -63,9 +63,8 @@ placement, clock trees, routing, fill and GDS of both levels, the tile's
 hand-off views, and the own checks: scan shift through every chain at both
 levels, the four-state reset check, equivalence of each level's routed
 netlist, flat timing and clock balance across the hierarchy, Vt shares at
-every stage, and the floorplan and scan targets. The tile's last whole
-sign-off run passed every check and failed only on a pending row that no
-longer applied, which has been removed; its figures are recorded in
+every stage, and the floorplan and scan targets. The tile is signed off: its
+whole run at commit bed196c gives SIGNOFF PASS, with its figures recorded in
 `runs/signoff.csv`.
 
 Open: the top's static IR drop as the sign-off command measures it, which
