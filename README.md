@@ -24,8 +24,8 @@ The picture is the routed top with its eight tiles (run R09), scaled by
 The RTL is frozen at commit 8bdc924. The figures below come from the layouts
 that the flow of commit 88b72d8 builds from it: the tile of run R08 and the
 top of run R09, each judged by a whole run of the sign-off command and by
-the own checks. Neither level is signed off yet; the open items are listed
-below and in `signoff/pending`. Top-level figures rest on the tile's timing
+the own checks. The tile is signed off; the top is not, and its open items
+are listed below and in `signoff/pending`. Top-level figures rest on the tile's timing
 views and on the typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run |
