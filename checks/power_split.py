@@ -77,6 +77,22 @@ def read_netlist(path):
     return instances, ports
 
 
+def read_activity(path):
+    # Transitions per second of each pin, as INSTANCE.PIN
+    rates = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.startswith('set "::so::activity('):
+            continue
+        match = pattern.match(line)
+        if not match:
+            raise CheckError(f'{path}:{number}: unparsed line')
+        rates[match.group(1).replace('\\', '')] = float(match.group(2))
+    if 'clk' not in rates:
+        raise CheckError(f'{path}: no activity of clk')
+    return rates
+
+
 def read_report_total(path):
     try:
         return float(json.loads(Path(path).read_text())['figures']['power_mw'])
@@ -106,6 +122,7 @@ class Netlist:
         self.capture_cache = {}
         self.launch_cache = {}
         self.gate_units = {}
+        self.gate_registers = {}
         self.kinds = {}
         self.clock_nets = set()
 
@@ -156,16 +173,16 @@ class Netlist:
 
     def gated_registers(self, name):
         # Registers behind a clock gate, through buffers of the gated clock
-        counts = defaultdict(int)
+        registers = []
         pending = self.output_nets(name)
         while pending:
             net = pending.pop()
             for load, pin in self.loads.get(net, []):
                 if self.kind(load) == 'registers':
-                    counts[self.register_unit(load)] += 1
+                    registers.append(load)
                 else:
                     pending.extend(self.output_nets(load))
-        return counts
+        return registers
 
     def capture(self, net):
         # Units whose registers, gate enables or output ports this net reaches
@@ -202,6 +219,9 @@ class Netlist:
         self.launch_cache[net] = frozenset(units)
         return self.launch_cache[net]
 
+    # A gate counts with the unit whose registers its output reaches, the stage
+    # that captures it. Where that is several units, it counts with the unit
+    # whose registers drive it.
     def logic_unit(self, name):
         captured = set()
         for net in self.output_nets(name):
@@ -230,12 +250,14 @@ def attribute(rows, netlist):
     netlist.find_clock_nets('clk')
     for name in netlist.cell:
         if netlist.kind(name) == 'clock gates':
-            counts = netlist.gated_registers(name)
-            if not counts:
+            registers = netlist.gated_registers(name)
+            if not registers:
                 raise CheckError(f'{name}: clock gate with no register behind it')
-            total = sum(counts.values())
-            netlist.gate_units[name] = {unit: count / total for unit, count in counts.items()}
-    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20 * len(netlist.cell)))
+            netlist.gate_registers[name] = registers
+            counts = defaultdict(int)
+            for register in registers:
+                counts[netlist.register_unit(register)] += 1
+            netlist.gate_units[name] = {unit: count / len(registers) for unit, count in counts.items()}
 
     shares = {}
     for name in rows:
@@ -258,11 +280,48 @@ def attribute(rows, netlist):
 # Report
 # ---------------------------------------------------------------------------
 
+def register_groups(rows, netlist, rates, count):
+    # Registers by RTL name without indices, with their share of the clock gates
+    def group(name):
+        return re.sub(r'\[\d+\]', '', re.sub(r'\$_.*', '', name))
+
+    frequency = rates['clk'] / 2
+    groups = defaultdict(lambda: defaultdict(float))
+    for name, (cell, internal, switching, leakage, total) in rows.items():
+        if netlist.kind(name) != 'registers':
+            continue
+        entry = groups[group(name)]
+        entry['bits'] += 1
+        entry['registers'] += 1e3 * total
+        entry['clocked'] += rates.get(f'{name}.CLK', 0.0) / 2 / frequency
+        output = [rates.get(f'{name}.{pin}') for pin, _ in netlist.pins[name] if pin in ('Q', 'QN')]
+        if None in output or not output:
+            raise CheckError(f'{name}: no activity on its output')
+        entry['toggles'] += output[0] / frequency
+        entry['still'] += output[0] == 0
+    for gate, registers in netlist.gate_registers.items():
+        for register in registers:
+            groups[group(register)]['gating'] += 1e3 * rows[gate][4] / len(registers)
+
+    return sorted(groups.items(), key=lambda item: -item[1]['registers'] - item[1]['gating'])[:count]
+
+
+def print_groups(groups):
+    print(f'{"Register group":<36}{"Bits":>6}{"Registers":>11}{"Gating":>8}{"Clocked":>9}{"Toggles":>9}{"Still":>7}')
+    for name, entry in groups:
+        bits = entry['bits']
+        print(f'{name:<36}{bits:>6.0f}{entry["registers"]:>11.3f}{entry["gating"]:>8.3f}'
+              f'{entry["clocked"] / bits:>9.3f}{entry["toggles"] / bits:>9.3f}{entry["still"]:>7.0f}')
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description='tile power by cell kind and by unit')
     parser.add_argument('--instances', default=BUILD / 'signoff/dmr_tile/power/instances.tsv')
     parser.add_argument('--netlist', default=BUILD / 'dmr_tile/layout/final.v')
     parser.add_argument('--report', default=BUILD / 'signoff/dmr_tile/report.json')
+    parser.add_argument('--groups', type=int, default=0, help='also list the N register groups that draw most')
+    parser.add_argument('--activity', default=BUILD / 'signoff/dmr_tile/activity/activity.tcl')
     args = parser.parse_args()
 
     try:
@@ -275,7 +334,9 @@ def main():
         unlisted = sorted(set(instances) - set(rows))
         if unlisted:
             raise CheckError(f'{unlisted[0]} and {len(unlisted) - 1} more of the netlist have no power')
-        shares = attribute(rows, Netlist(instances, ports))
+        netlist = Netlist(instances, ports)
+        shares = attribute(rows, netlist)
+        groups = register_groups(rows, netlist, read_activity(args.activity), args.groups) if args.groups else []
     except (OSError, CheckError) as error:
         print(f'FAIL  power_split: {error}')
         return 1
@@ -312,10 +373,13 @@ def main():
               f'{total:>9.3f}{100 * total / total_mw:>7.1f}%')
     print()
 
+    if groups:
+        print_groups(groups)
+
     failed = 0
-    for table, groups in (('kind', [by_kind[kind][4] for kind in KINDS]),
-                          ('unit', [sum(by_unit[unit][kind] for kind in KINDS) for unit in UNITS + SHARED])):
-        summed = sum(groups)
+    for table, parts in (('kind', [by_kind[kind][4] for kind in KINDS]),
+                         ('unit', [sum(by_unit[unit][kind] for kind in KINDS) for unit in UNITS + SHARED])):
+        summed = sum(parts)
         error = abs(summed - total_mw) / total_mw
         verdict = 'pass' if error <= TOLERANCE else 'FAIL'
         failed += verdict == 'FAIL'

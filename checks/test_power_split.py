@@ -10,10 +10,11 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / 'tests' / 'cases' / 'power'
 
 
-def run(instances, netlist='tile.v'):
+def run(instances, netlist='tile.v', activity=None):
+    groups = ['--groups', '5', '--activity', str(CASES / activity)] if activity else []
     result = subprocess.run([sys.executable, str(ROOT / 'checks' / 'power_split.py'),
                              '--instances', str(CASES / instances), '--netlist', str(CASES / netlist),
-                             '--report', str(CASES / 'report.json')],
+                             '--report', str(CASES / 'report.json'), *groups],
                             capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -56,3 +57,16 @@ def test_missing_table_fails():
     code, out = run('absent.tsv')
     assert code == 1
     assert 'FAIL  power_split' in out, out
+
+
+def test_register_groups_read_the_activity():
+    code, out = run('good.tsv', activity='activity.tcl')
+    assert code == 0, out
+    assert 'u_row_transform.vector                   1      0.002   0.002    1.000    1.000      0' in out, out
+    assert 'valid                                    1      0.002   0.000    1.000    0.000      1' in out, out
+
+
+def test_register_without_output_activity_fails():
+    code, out = run('good.tsv', activity='bad_activity.tcl')
+    assert code == 1
+    assert 'FAIL  power_split: valid[1]$_SDFF_PPN_: no activity on its output' in out, out
