@@ -53,7 +53,7 @@ def lef_body(text):
     return re.sub(r'#[^\n]*', '', text)
 
 
-def read_tech(path):
+def read_tech(path, units):
     text = lef_body(read_text(path))
     tech = {'order': [], 'type': {}, 'width': {}, 'sheet': {}, 'cut': {}, 'vias': {}}
     for match in re.finditer(r'^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$', text, re.M | re.S):
@@ -83,7 +83,7 @@ def read_tech(path):
                 layer = words[1]
             elif words[:1] == ['RECT']:
                 values = [number(v, f'{path} via {name}') for v in words[-4:]]
-                rects.append((layer, *[round(v * 1000) for v in values]))
+                rects.append((layer, *[round(v * units) for v in values]))
         tech['vias'][name] = {'rects': rects}
     return tech
 
@@ -145,7 +145,7 @@ def resistances(tech, rc_path, rules_path, overrides, used):
     return sheet, cut, source
 
 
-def read_macros(paths):
+def read_macros(paths, units):
     macros = {}
     for path in paths:
         text = lef_body(read_text(path))
@@ -158,10 +158,10 @@ def read_macros(paths):
             if not size:
                 raise CheckError(f'{path}: macro {name} has no SIZE')
             macro = {'class': kind.group(1).split()[0] if kind else 'CORE',
-                     'size': (round(number(size.group(1), path) * 1000), round(number(size.group(2), path) * 1000)),
+                     'size': (round(number(size.group(1), path) * units), round(number(size.group(2), path) * units)),
                      'origin': (0, 0), 'pins': {}}
             if origin:
-                macro['origin'] = (round(number(origin.group(1), path) * 1000), round(number(origin.group(2), path) * 1000))
+                macro['origin'] = (round(number(origin.group(1), path) * units), round(number(origin.group(2), path) * units))
             for pin in re.finditer(r'^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$', body, re.M | re.S):
                 pin_name, pin_body = pin.groups()
                 use = re.search(r'^\s*USE\s+(\S+)\s*;', pin_body, re.M)
@@ -177,7 +177,7 @@ def read_macros(paths):
                         if words[0] == 'LAYER':
                             layer = words[1]
                         elif words[0] == 'RECT':
-                            values = [round(number(v, f'{path} {name}/{pin_name}') * 1000) for v in words[-4:]]
+                            values = [round(number(v, f'{path} {name}/{pin_name}') * units) for v in words[-4:]]
                             rects.append((layer, min(values[0], values[2]), min(values[1], values[3]),
                                           max(values[0], values[2]), max(values[1], values[3])))
                         elif words[0] in ('POLYGON', 'VIA'):
@@ -377,12 +377,15 @@ def routing(tokens, index, net, point, fail):
         fail(index + 1, f'cannot parse wire width {width!r}')
     width = int(width)
     index += 2
-    last = None
+    last, via_seen = None, False
     while True:
         token, line = tokens[index]
         if token == '+' and tokens[index + 1][0] in ('SHAPE', 'STYLE', 'MASK'):
             index += 3
         elif token == '(':
+            # A path that goes on past a via changes layer, which is not read
+            if via_seen:
+                fail(index, 'a wire that goes on past a via')
             here, index = point(index, last)
             if last is not None and here != last:
                 net['wires'].append((layer, width, last, here, line))
@@ -392,13 +395,14 @@ def routing(tokens, index, net, point, fail):
             if not re.fullmatch(r'\d+', width):
                 fail(index + 2, f'cannot parse wire width {width!r}')
             width = int(width)
-            last = None
+            last, via_seen = None, False
             index += 3
         elif token in ('+', ';'):
             return index
         else:
             if last is None:
                 fail(index, f'via {token} with no point')
+            via_seen = True
             index += 1
             if tokens[index][0] == 'DO':
                 count_x, count_y = int(tokens[index + 1][0]), int(tokens[index + 3][0])
@@ -815,11 +819,11 @@ def run(args):
     corners = [(int(x), int(y)) for x, y in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)', die.group(1))]
     die = (min(c[0] for c in corners), min(c[1] for c in corners), max(c[0] for c in corners), max(c[1] for c in corners))
 
-    tech = read_tech(args.tech)
+    tech = read_tech(args.tech, units)
     paths = sorted({p for pattern in args.lef for p in glob.glob(pattern)})
     if not paths:
         raise CheckError(f'no LEF matches {args.lef}')
-    macros = read_macros(paths)
+    macros = read_macros(paths, units)
 
     via_body, via_line = section(units_text, 'VIAS', args.def_file, required=False)
     vias = read_def_vias(via_body, via_line, args.def_file)

@@ -64,3 +64,12 @@ def test_loaded_rail_without_source_fails(tmp_path):
     code, out = run(island, power)
     assert code == 1, out
     assert 'of load sits on parts with no source' in out, out
+
+
+def test_macro_pin_without_via_fails(tmp_path):
+    cut = tmp_path / 'cut.def'
+    text = (CASES / 'ir_small_good.def').read_text()
+    cut.write_text(text.replace('      NEW M1 0 + SHAPE STRIPE ( 36000 12500 ) via12_2 ;', '      ;'))
+    code, out = run(cut)
+    assert code == 1, out
+    assert 'macro supply pins with current meet no via, first of memory' in out, out
