@@ -182,21 +182,32 @@ centre lines so that the bumps stay on their straps, takes VSS to 1.93%.
 Both layers carry power only, so neither change takes signal tracks. With
 the tile's 0.58% the sum is then 2.51% against the 3%.
 
-7. Bad inputs
+7. Reworked floorplan
+=====================
+
+The check was also run on the placed DEF of the reworked floorplan (die
+414.72 x 207.36 um), with its feed points written by ``flow/top/bumps.py``
+from that DEF. The power file of section 4 names 21,398 of its 32,219
+cells, and the others were taken at no power, so these figures are a
+trial only. The present grid read VDD 2.80% and VSS 3.18%, and the change
+of section 6 (M8 at 10.8 um a net, M9 3.2 um wide) read 1.87% and 1.51%.
+
+8. Bad inputs
 =============
 
 The small grid of ``tests/cases/ir`` (three M2 straps over three M1 rails,
 fed from two M3 straps, with four loaded cells, a macro and a block) reads 1.61%. Its copy without the
 middle strap and its vias reads 6.60% at the cells under that strap and
 fails. ``checks/test_ir_drop.py`` holds both, and fails the check too on an
-unparsed point, a missing power file and a loaded rail with no via.
+unparsed point, a missing power file, a loaded rail with no via and a
+macro pin that no via meets.
 
 A copy of the top with every second M8 strap of each net taken out, with
 its vias, read 4.15% on VDD and 5.20% on VSS. The same cut made in the
 passing copy of section 6 took it from 1.71% and 1.93% to 4.10% and 3.45%.
 Both fail.
 
-8. Left out and unchecked
+9. Left out and unchecked
 =========================
 
 The tiles' own grid below their M6 pins and the cell rails inside the
@@ -207,6 +218,7 @@ crowding at a via or spreading across a wide strap is seen. Via groups of
 0.25 um in place of 1 um read 3.39% and 3.17%, 0.08 and 0.06 points lower.
 The SRAM currents are the specification's estimates and the tiles' current
 comes from the tile's abstract, so every figure above is an estimate.
-Cells without power in the power file are not loads. The check has not yet
-been run on the reworked floorplan, and it needs the power file of a
-sign-off run on that layout.
+Cells without power in the power file are not loads. The check has not been run
+on a routed layout of the reworked floorplan, and it needs the power file
+of a sign-off run on that layout, since it fails on cells that the power
+file does not name.
