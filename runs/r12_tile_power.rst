@@ -197,8 +197,8 @@ workload. Every figure in the table is an estimate.
    No.  Unit                   Registers or cells                    Condition                                   Saving
    ===  =====================  ====================================  ==========================================  ========
    1    all                    821 clock gates of six bits each      enable high in more than 99% of clocks      0.5 mW
-   2    ``u_corrector``        ``filtered_delay``, ``raw_delay``,    every pixel, while only the last stage      0.8 mW
-                               408 bits in six stages                is read
+   2    ``u_corrector``        ``filtered_delay``, ``raw_delay``,    every pixel, while only the last stage      0.7 mW
+                               340 bits in stages 1 to 5             is read
    3    ``u_row_transform``,   96 bits of ``term_carry``,            always, for every input                     0.24 mW
         ``u_row_window``,      ``term_sum``, ``vector``, ``main``,
         ``u_col_transform``    ``tail`` and ``pair_sum``
@@ -226,14 +226,18 @@ leaves room for. The output is not touched, because the enables are the
 same.
 
 Finding 2. The delay line moves 68 bits through six stages per pixel, and
-only ``filtered_delay[5]`` and ``raw_delay[5]`` are read. A ring of six
-entries, each written in its turn with a gate enabled by a one-hot write
-pointer and read six clocks later through a 6:1 select, clocks each entry
-once every six clocks. Registers and gates fall from 1.27 mW to about 0.45
-mW with the select and pointer. The pointer advances every clock and is
-reset with ``reset_n``, so every valid pixel still reads its own filters
-exactly six clocks later, as now, and the output stays bit-exact. The select
-sits in stage 10 beside the compare of the effective confidences, which is
+only ``filtered_delay[5]`` and ``raw_delay[5]`` are read. The first stage
+should stay as it is, because the filter sums reach it with 18.7 ps to spare
+in the flow's report of layout D, and a write bus with six loads would eat
+that. Stages 1 to 5 can become a ring of five entries, each written from
+stage 0 in its turn behind a gate enabled by a one-hot pointer, and read
+through a 5:1 select when its pixel reaches stage 10. Each entry then takes
+one clock edge in five. The five stages draw 1.06 mW with their gates, and
+the ring about 0.4 mW with its select and pointer. The pointer advances
+every clock and is reset with ``reset_n``, so every valid pixel still reads
+its own filters exactly six clocks after stage 4, as now, and the output
+stays bit-exact. The write side is register to register, and the select sits
+in stage 10 beside the compare of the effective confidences, which is
 longer, so the risk to timing is low.
 
 Finding 3. These bits are kept because synthesis keeps every register, even
@@ -253,7 +257,10 @@ bits 24 to 29 of ``abs_re`` and ``abs_im`` matter only through their OR.
 Registering 24 bits and one flag per value removes 60 registers. The flag is
 decoded from ``f_re`` and ``f_im`` themselves (top bits unequal to the sign,
 or F = -2^24), beside the negation rather than after it, so stage 7 gets no
-deeper. The output is bit-exact.
+deeper, though F's top bits get more loads and ``re_larger`` has 19.9 ps to
+spare. Stage 8 gets shorter, since its sum narrows from 34 to 28 bits, and
+``level`` is the tile's worst endpoint (9.3 ps in the flow's report). The
+output is bit-exact.
 
 Finding 5. After the block accumulation reads it at stage 9, ``pixel_x`` is
 needed only for ``pix_last``, ``pix_sof`` and ``pix_eos``. Carrying two
@@ -282,13 +289,13 @@ The right-hand column is an estimate that no run has checked.
    ==============================  ==================  ======================
    Figure                          Sign-off run (R08)  Findings 1 to 6
    ==============================  ==================  ======================
-   Power, TT, workload             35.0 mW             about 33.2 mW
+   Power, TT, workload             35.0 mW             about 33.3 mW
    Density over the core           4.75 W/mm2          about 4.5 W/mm2
    Clock gates                     1,110               about 320
    Registers                       6,638               about 6,460
    ==============================  ==================  ======================
 
-What serves no function is about 1.8 mW, 5% of the tile. The factor of three
+What serves no function is about 1.7 mW, 5% of the tile. The factor of three
 comes from the function itself at full rate, so the plan's power figure is
 what needs restating. The tile's drop passes at the measured density (0.58%
 on VDD against its 0.75%).
