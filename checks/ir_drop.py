@@ -717,10 +717,10 @@ def solve(grid, sheet, pin_kind, units):
     b = np.array([e[1] for e in grid.edges], dtype=np.int64)
     g = np.array([e[2] for e in grid.edges])
     layer_names = sorted({e[3] for e in grid.edges})
-    layer = np.array([layer_names.index(e[3]) for e in grid.edges])
+    edge_layer = np.array([layer_names.index(e[3]) for e in grid.edges])
     a, b = node_of[a], node_of[b]
     keep = a != b
-    a, b, g, layer = a[keep], b[keep], g[keep], layer[keep]
+    a, b, g, edge_layer = a[keep], b[keep], g[keep], edge_layer[keep]
     amps = np.zeros(size)
     for node, value in grid.current.items():
         amps[node_of[node]] += value
@@ -746,8 +746,6 @@ def solve(grid, sheet, pin_kind, units):
 
     # Drop from the sources, solved on the fed nodes
     unknown = np.flatnonzero(~source & ~unfed)
-    slot = -np.ones(size, dtype=np.int64)
-    slot[unknown] = np.arange(len(unknown))
     laplace = sparse.coo_matrix((np.concatenate([g, g, -g, -g]),
                                  (np.concatenate([a, b, a, b]), np.concatenate([a, b, b, a]))),
                                 shape=(size, size)).tocsr()
@@ -759,7 +757,7 @@ def solve(grid, sheet, pin_kind, units):
         raise CheckError(f'{grid.net}: the solve did not converge (relative residual {residual:.2e})')
     drop[unknown] = solution
     drop[unfed] = np.nan
-    edges = (a, b, g, np.array(layer_names)[layer]) if len(a) else (a, b, g, np.array([], dtype=str))
+    edges = (a, b, g, np.array(layer_names)[edge_layer]) if len(a) else (a, b, g, np.array([], dtype=str))
     return drop, node_of, names, amps.sum(), residual, edges
 
 
