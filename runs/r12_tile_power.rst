@@ -309,5 +309,4 @@ this run. Glitch power is left out, since the activity comes from a run
 without cell delays, and the transform's adder trees would add most of it.
 The power is at TT on one workload whose samples use 11 bits. The bits of
 finding 3 were found constant by simulation and not proved. No sign-off
-run was made for this record. The top's power
-and its SRAMs were not read.
+run was made for this record. The top's power and its SRAMs were not read.
