@@ -21,3 +21,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at RTL freeze by the 68% starting utilization: the frozen
+# tile's synthesized cells (5,014 um2) need a core of 7,372 um2; the outline
+# adds its edge rows, with up to one row of rounding to the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max = 7455

@@ -68,3 +68,11 @@ max = 24
 fakeram_256x64 = 1.5
 fakeram7_256x32 = 0.9
 fakeregfile_128x64 = 1.0
+
+# Outline fixed at RTL freeze by the 62% starting utilization of the spine:
+# the frozen top's synthesized cells (3,242 um2) and its 17 SRAMs (8,708 um2)
+# need a spine of at most 19,274 um2; with tiles of 7,426 um2, a 2:1 die and
+# channels of about 5 um, the die comes to at most 86,900 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 86900
