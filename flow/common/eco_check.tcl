@@ -1,0 +1,116 @@
+# ===========================================================================
+# eco_check.tcl : one corner of an ECO database, both modes
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/common/eco.tcl
+
+set corner $::env(CORNER)
+set label  $::env(LABEL)
+set_thread_count $::env(PNR_THREADS)
+
+# One corner alone, as the sign-off times it, so that no scene takes
+# another corner's clock latency or reference register
+set files [kit_library_files $corner]
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+  lappend files $platform/lib/NLDM/$macro.lib
+}
+foreach pattern [split [string trim $::env(BLOCK_LIBERTY)]] {
+  lappend files [string map [list CORNER $corner] $pattern]
+}
+
+read_db $::env(DB)
+define_eco_scenes [list $corner] [dict create $corner $files] $::env(SPEF) \
+  [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+report_scene_slack $label
+
+# ---------------------------------------------------------------------------
+# Failing paths
+# ---------------------------------------------------------------------------
+
+# Every path under the margin is searched for swapped cells on it or beside
+# it, which the next round keeps at their old masters. A failing path
+# without one fails the check, since no back-off can mend it.
+set margin $::env(CHECK_MARGIN)
+set swaps [dict create]
+if {$::env(SWAPS) ne ""} {
+  set swaps [read_swaps $::env(SWAPS)]
+}
+set named [dict create]
+set failing 0
+set unmended 0
+foreach scene [get_scenes] {
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 4] {
+      incr failing
+      set found 0
+      foreach name [path_neighbours $path] {
+        if {[dict exists $swaps $name]} {
+          dict set named $name 1
+          set found 1
+        }
+      }
+      if {!$found} {
+        incr unmended
+      }
+    }
+  }
+}
+
+# Slew, capacitance and fanout limits, which a weaker cell can break. Pins
+# that missed a limit before the ECO too are told apart, and where a new
+# miss is driven by a swapped cell, that cell goes back.
+with_output_to_variable limits {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set missed [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\))} $limits]]
+set target [open $::env(LIMITS) w]
+puts $target [join $missed \n]
+close $target
+
+set earlier {}
+if {$::env(BASE_LIMITS) ne ""} {
+  set source [open $::env(BASE_LIMITS)]
+  set earlier [split [string trim [read $source]] \n]
+  close $source
+}
+set new_misses 0
+foreach name $missed {
+  if {$name in $earlier} continue
+  incr new_misses
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq ""} {
+    incr unmended
+    continue
+  }
+  set found 0
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set name [get_full_name [get_property $driver instance]]
+    if {[dict exists $swaps $name]} {
+      dict set named $name 1
+      set found 1
+    }
+  }
+  if {!$found} {
+    incr unmended
+  }
+}
+
+set target [open $::env(BACKOFF) w]
+foreach name [dict keys $named] {
+  puts $target $name
+}
+close $target
+
+puts [format "check: %s %s, %d paths under %.1f ps, %d limit misses (%d new), %d swapped cells on them, %d without one" \
+        $label $corner $failing $margin [llength $missed] $new_misses [dict size $named] $unmended]
+
+# The database before the ECO is only measured. After it, a path under the
+# margin or a new limit miss without a swapped cell fails the stage, while
+# misses that the closed database had already are left to the sign-off.
+if {$unmended > 0 && [dict size $swaps] > 0} {
+  puts $limits
+  error "check: $corner has failures that no back-off of swaps can mend"
+}

@@ -1,0 +1,72 @@
+# ===========================================================================
+# eco.tcl : tile threshold voltage recovery on the closed database
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/common/outline.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/eco.tcl
+
+set build $::env(BUILD_DIR)
+set_thread_count $::env(PNR_THREADS)
+
+# ---------------------------------------------------------------------------
+# Closed database and scenes
+# ---------------------------------------------------------------------------
+
+read_technology
+set libraries [dict create]
+foreach corner $eco_corners {
+  dict set libraries $corner [kit_library_files $corner]
+}
+
+read_db $::env(START_DB)
+define_eco_scenes $eco_corners $libraries $::env(START_SPEF) \
+  [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+report_scene_slack start
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+report_cell_mix $block $core_area
+
+set leakage [typical_leakage [kit_library_files typical]]
+set leakage_start [total_leakage $block $leakage]
+
+# ---------------------------------------------------------------------------
+# Swaps
+# ---------------------------------------------------------------------------
+
+# Cells that a failed check of an earlier round named keep their masters
+set kept [read_kept_cells $build/kept.txt]
+set candidates [swap_candidates $block $leakage $kept]
+puts "eco: [llength $candidates] candidates, [dict size $kept] cells kept by earlier checks"
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set swaps [recover_vt $candidates $setup_margin $hold_margin]
+set swaps [back_off_swaps $swaps $setup_margin $hold_margin]
+write_swaps $build/swaps.tsv $swaps $leakage
+report_swaps $swaps
+report_scene_slack swapped
+
+# ---------------------------------------------------------------------------
+# Database, netlist and parasitics
+# ---------------------------------------------------------------------------
+
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog $build/eco.v
+
+# The wires are those of the closed database, but the swapped cells have
+# their own pin capacitances, so the parasitics are extracted again.
+set_layer_parasitics
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics
+write_spef $build/eco.spef
+
+report_cell_mix $block $core_area
+puts [format "leakage: %.2f uW at TT before, %.2f uW after" \
+        [expr {$leakage_start / 1e6}] [expr {[total_leakage $block $leakage] / 1e6}]]
