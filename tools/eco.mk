@@ -1,0 +1,123 @@
+# ===========================================================================
+# eco.mk : laypnr threshold voltage recovery of both levels
+# ===========================================================================
+
+TILE_ECO       = $(BUILD)/dmr_tile/eco
+TOP_ECO        = $(BUILD)/souris_dmr/eco
+TILE_ECO_VIEWS = $(TILE_ECO)/views
+
+TILE_SHIFT_SDC ?= constraints/dmr_tile.shift.sdc
+TOP_SHIFT_SDC  ?= constraints/souris_dmr.shift.sdc
+
+# Slack that a swap must leave at every scene, and that the fresh check of
+# each corner must find; rounds of back-off before the stage gives up
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 5
+ECO_ROUNDS       ?= 3
+ECO_CORNERS       = slow typical fast
+
+# A session of one corner takes another register as the reference of the
+# port budgets than the session of all scenes does, which read port paths
+# of the top up to 9 ps better. The fresh checks keep 3 ps in hand.
+ECO_CHECK_MARGIN ?= 3
+
+HELP_TARGETS   += eco-tile eco-top
+HELP_eco-tile   = tile Vt recovery on its closed database, checks by corner, GDS and views
+HELP_eco-top    = top Vt recovery on its closed database, checks by corner and GDS
+
+ECO_FLOW = flow/common/eco.tcl flow/common/eco_check.tcl flow/common/libraries.tcl flow/common/outline.tcl \
+           flow/common/report.tcl tools/eco.mk
+
+# eco_session(LOG, SCRIPT, VARIABLES): one laypnr session, as a shell command
+eco_session = $(3) PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) $(2) > $(1) 2>&1 \
+              || { tail -30 $(1); exit 1; }
+
+# eco_checks(FOLDER, LABEL, DB, SPEF, SWAPS, VARIABLES): one session a
+# corner, each writing the swapped cells on its failing paths and its limit
+# misses; with SWAPS, the misses of the closed database are the base
+eco_checks = for corner in $(ECO_CORNERS); do \
+               echo "laypnr flow/common/eco_check.tcl ($(2) $$corner)"; \
+               $(call eco_session,$(1)/$(2)_$$corner.log,flow/common/eco_check.tcl,CORNER=$$corner \
+                 LABEL=$(2) DB=$(3) SPEF=$(4) SWAPS=$(5) BACKOFF=$(1)/$(2)_$$corner.backoff \
+                 LIMITS=$(1)/$(2)_$$corner.limits BASE_LIMITS=$(if $(5),$(1)/before_$$corner.limits) \
+                 CHECK_MARGIN=$(ECO_CHECK_MARGIN) $(6)); \
+             done
+
+# eco_rounds(FOLDER, SCRIPT, VARIABLES, CHECK_VARIABLES): swaps, then the
+# checks; the cells that they name are kept in the next round
+eco_rounds = rm -f $(1)/kept.txt; \
+             for round in $$(seq $(ECO_ROUNDS)); do \
+               echo "laypnr $(2) (round $$round)"; \
+               $(call eco_session,$(1)/eco.log,$(2),BUILD_DIR=$(abspath $(1)) \
+                 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(3)); \
+               $(call eco_checks,$(1),after,$(abspath $(1)/eco.odb),$(abspath $(1)/eco.spef),$(abspath $(1)/swaps.tsv),$(4)); \
+               cat $(1)/after_*.backoff >> $(1)/kept.txt; \
+               if ! grep -q . $(1)/after_*.backoff; then break; fi; \
+               if [ $$round = $(ECO_ROUNDS) ]; then \
+                 echo "eco: checks still fail after $(ECO_ROUNDS) rounds"; exit 1; \
+               fi; \
+               echo "eco: $$(sort -u $(1)/kept.txt | wc -l) swapped cells kept back for the next round"; \
+             done
+
+# ---------------------------------------------------------------------------
+# Tile
+# ---------------------------------------------------------------------------
+
+TILE_ECO_CHECK = FUNC_SDC=$(abspath $(TILE_SDC)) SHIFT_SDC=$(abspath $(TILE_SHIFT_SDC)) BLOCK_LIBERTY=
+TILE_ECO_FILES = $(TILE_ECO)/eco.odb $(TILE_ECO)/eco.def $(TILE_ECO)/eco.v $(TILE_ECO)/eco.spef \
+                 $(TILE_ECO)/swaps.tsv
+
+$(TILE_ECO_FILES) &: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
+                     flow/tile/eco.tcl $(ECO_FLOW)
+	@mkdir -p $(TILE_ECO)
+	@$(call eco_checks,$(TILE_ECO),before,$(abspath $(TILE_LAYOUT)/final.odb),$(abspath $(TILE_LAYOUT)/final.spef),,$(TILE_ECO_CHECK))
+	@$(call eco_rounds,$(TILE_ECO),flow/tile/eco.tcl,START_DB=$(abspath $(TILE_LAYOUT)/final.odb) \
+	  START_SPEF=$(abspath $(TILE_LAYOUT)/final.spef) $(TILE_ECO_CHECK),$(TILE_ECO_CHECK))
+	@grep -hE '^(before|after|check):' $(foreach corner,$(ECO_CORNERS),$(TILE_ECO)/before_$(corner).log $(TILE_ECO)/after_$(corner).log)
+	@grep -E '^(eco|swaps|cells|vt|leakage):' $(TILE_ECO)/eco.log
+
+$(TILE_ECO)/eco.gds: $(TILE_ECO)/eco.def flow/common/stream.py
+	$(call stream,$(TILE_ECO)/eco.def,$@,$(KIT_MACRO_LEFS),$(KIT_MACRO_GDS))
+
+TILE_ECO_VIEW_FILES = $(TILE_ECO_VIEWS)/dmr_tile.lef \
+                      $(foreach corner,slow typical fast,$(TILE_ECO_VIEWS)/dmr_tile_$(corner).lib)
+
+# The view script extracts the wires only for a stage named final, so the
+# ECO database stands under that name in its own folder.
+$(TILE_ECO_VIEW_FILES) &: $(TILE_ECO)/eco.odb flow/tile/views.tcl
+	@ln -sf eco.odb $(TILE_ECO)/final.odb
+	@for corner in slow typical fast; do \
+	  echo "laypnr flow/tile/views.tcl ($$corner, ECO)"; \
+	  $(call eco_session,$(TILE_ECO)/views_$$corner.log,flow/tile/views.tcl,CORNER=$$corner VIEW_STAGE=final \
+	    SDC=$(abspath $(TILE_SDC)) BUILD_DIR=$(abspath $(TILE_ECO)) VIEWS_DIR=$(abspath $(TILE_ECO_VIEWS))); \
+	done
+
+.PHONY: eco-tile
+eco-tile: $(TILE_ECO_FILES) $(TILE_ECO)/eco.gds $(TILE_ECO_VIEW_FILES)
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+# The top is timed with the views of the tile after its own ECO
+TOP_ECO_CHECK = FUNC_SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+                BLOCK_LIBERTY=$(abspath $(TILE_ECO_VIEWS))/dmr_tile_CORNER.lib
+TOP_ECO_FILES = $(TOP_ECO)/eco.odb $(TOP_ECO)/eco.def $(TOP_ECO)/eco.v $(TOP_ECO)/eco.spef \
+                $(TOP_ECO)/swaps.tsv
+
+$(TOP_ECO_FILES) &: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
+                    $(TILE_ECO_VIEW_FILES) flow/top/eco.tcl $(ECO_FLOW)
+	@mkdir -p $(TOP_ECO)
+	@$(call eco_checks,$(TOP_ECO),before,$(abspath $(TOP_LAYOUT)/final.odb),$(abspath $(TOP_LAYOUT)/final.spef),,$(TOP_ECO_CHECK))
+	@$(call eco_rounds,$(TOP_ECO),flow/top/eco.tcl,START_DB=$(abspath $(TOP_LAYOUT)/final.odb) \
+	  START_SPEF=$(abspath $(TOP_LAYOUT)/final.spef) TILE_VIEWS=$(abspath $(TILE_ECO_VIEWS)) $(TOP_ECO_CHECK),$(TOP_ECO_CHECK))
+	@grep -hE '^(before|after|check):' $(foreach corner,$(ECO_CORNERS),$(TOP_ECO)/before_$(corner).log $(TOP_ECO)/after_$(corner).log)
+	@grep -E '^(eco|swaps|cells|vt|leakage):' $(TOP_ECO)/eco.log
+
+# The SRAMs have no GDS in the kit and stay empty cells under their names
+$(TOP_ECO)/eco.gds: $(TOP_ECO)/eco.def $(TILE_ECO)/eco.gds $(TILE_ECO_VIEW_FILES) flow/common/stream.py
+	$(call stream,$(TOP_ECO)/eco.def,$@,$(KIT_MACRO_LEFS) $(TILE_ECO_VIEWS)/dmr_tile.lef,$(KIT_MACRO_GDS) $(TILE_ECO)/eco.gds)
+	@grep -E '^stream:' $(@D)/eco_stream.log
+
+.PHONY: eco-top
+eco-top: $(TOP_ECO_FILES) $(TOP_ECO)/eco.gds
