@@ -32,6 +32,7 @@ LINT_MODELS = $(wildcard rtl/cells/*.v) $(wildcard rtl/macros/*.v)
 
 include tools/synth.mk
 -include tools/pnr.mk
+-include tools/eco.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include tools/equiv.mk
