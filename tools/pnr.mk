@@ -104,7 +104,8 @@ $(BUILD)/dmr_tile/layout.png: $(TILE_LAYOUT)/final.odb flow/common/picture.tcl
 	$(call picture,$(TILE_LAYOUT)/final.def,$@,,0.06)
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/dmr_tile.lef \
-                  $(foreach corner,slow typical fast,$(TILE_VIEWS)/dmr_tile_$(corner).lib)
+                  $(foreach corner,slow typical fast,$(TILE_VIEWS)/dmr_tile_$(corner).lib) \
+                  $(foreach corner,slow typical fast,$(TILE_VIEWS)/dmr_tile_$(corner).latency)
 
 # One session a corner, so that no view takes another corner's delays
 $(TILE_VIEW_FILES) &: $(TILE_LAYOUT)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl

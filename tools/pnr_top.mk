@@ -15,11 +15,13 @@ HELP_picture-top    = picture of the top's final layout, scaled into doc/layout_
 # Top
 # ---------------------------------------------------------------------------
 
+TOP_SETUP = flow/top/setup.tcl
+
 TOP_VARIABLES = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
                 TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) \
-                               flow/top/floorplan.tcl flow/top/pdn.tcl $(COMMON_FLOW)
+                               flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_SETUP) $(COMMON_FLOW)
 	$(call pnr_stage,1_floorplan,flow/top/floorplan.tcl,$(TOP_VARIABLES))
 	@grep -E '^(outline|spine|pdn):' $(@D)/1_floorplan.log
 
@@ -27,7 +29,7 @@ $(TOP_LAYOUT)/2_scan.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/common/scan_swap.tc
 	$(call pnr_stage,2_scan,flow/common/scan_swap.tcl,$(TOP_VARIABLES))
 	@grep -E '^scan:' $(@D)/2_scan.log
 
-$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl $(TOP_SETUP)
 	$(call pnr_stage,3_place,flow/top/place.tcl,$(TOP_VARIABLES))
 	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
 
@@ -42,17 +44,17 @@ place-top: $(TOP_LAYOUT)/3_place.odb $(BUILD)/souris_dmr/layout.png
 # Top: clock tree, routing and final views
 # ---------------------------------------------------------------------------
 
-$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/top/cts.tcl
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/top/cts.tcl $(TOP_SETUP)
 	$(call pnr_stage,4_cts,flow/top/cts.tcl,$(TOP_VARIABLES))
 	@grep -E '^(clocks: (clk|s_axil_aclk|tile) |clocks: [0-9]+ buffers|timing:|cells:|vt:)' $(@D)/4_cts.log
 
-$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/4_cts.odb flow/top/route.tcl
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/4_cts.odb flow/top/route.tcl $(TOP_SETUP)
 	$(call pnr_stage,5_route,flow/top/route.tcl,$(TOP_VARIABLES))
 	@grep -E '^(timing|route):|GRT-0018|GRT-9011' $(@D)/5_route.log
 
 TOP_FINAL_FILES = $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
 
-$(TOP_FINAL_FILES) &: $(TOP_LAYOUT)/5_route.odb flow/top/finish.tcl
+$(TOP_FINAL_FILES) &: $(TOP_LAYOUT)/5_route.odb flow/top/finish.tcl $(TOP_SETUP)
 	$(call pnr_stage,6_final,flow/top/finish.tcl,$(TOP_VARIABLES))
 	@grep -E '^(timing|cells|vt):|DPL-0001' $(@D)/6_final.log
 

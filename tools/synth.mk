@@ -49,6 +49,11 @@ SYNTH_RESETS_souris_dmr     = rst_n s_axil_aresetn
 SYNTH_BLACKBOXES_souris_dmr = dmr_tile
 SYNTH_MACROS_souris_dmr     = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 
+# The stream input's registers load on s_axis_tvalid, which arrives 290 ps
+# into the clock; behind a clock gate that left setup at +2.7 ps and moved by
+# 30 to 70 ps with any floorplan change (runs R09, R10).
+SYNTH_UNGATED_souris_dmr    = u_stream_in.*
+
 SYNTH_FLAVOURS       ?= RVT LVT
 SYNTH_FLAVOURS_SLACK ?= RVT LVT SLVT
 
@@ -71,7 +76,8 @@ SYNTH_WORDS_$(1) = level $(1) top $$(SYNTH_TOP_$(1)) out $$(SYNTH_DIR_$(1)) \
                    resets '$$(SYNTH_RESETS_$(1))' blackboxes '$$(SYNTH_BLACKBOXES_$(1))' \
                    macros '$$(SYNTH_MACROS_$(1))' kit $(KIT_NLDM) unpacked $(KIT_UNPACKED) \
                    platform $(KIT_PLATFORM) threads $(SYNTH_THREADS) \
-                   leak_price $(SYNTH_LEAK_PRICE)
+                   leak_price $(SYNTH_LEAK_PRICE) \
+                   $$(if $$(SYNTH_UNGATED_$(1)),ungated '$$(SYNTH_UNGATED_$(1))')
 
 $$(SYNTH_DIR_$(1))/inputs.sha256: FORCE
 	@mkdir -p $$(@D)

@@ -59,7 +59,14 @@ set_keep_registers
 set_design_rules -same_polarity -no_loops
 set_reset_inputs [dict get $option resets]
 
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Registers whose enable comes straight from a port keep their multiplexer:
+# a gate's clock arrives a tree level early, which the port's outside delay
+# cannot afford.
+if {[dict exists $option ungated]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -except [dict get $option ungated]
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 # A leaky twin counts as this much larger, so faster flavours go only where
 # the clock needs them
