@@ -286,7 +286,8 @@ proc scan_stitch {chain_count scan_in scan_out report_file} {
 
 # Splits the sinks at the median of their longer side until each group fits
 # one buffer, places a buffer at each group's centre and repeats on the
-# buffers until the port drives no more than one group.
+# buffers until the port drives no more than one group. Levels above the
+# leaves may take a smaller fanout, so that their long nets keep the slew.
 proc split_sinks {sinks fanout} {
   if {[llength $sinks] <= $fanout} {
     return [list $sinks]
@@ -300,7 +301,7 @@ proc split_sinks {sinks fanout} {
                  [split_sinks [lrange $sorted $middle end] $fanout]]
 }
 
-proc buffer_tree {port_name buffer_master fanout} {
+proc buffer_tree {port_name buffer_master fanout {upper_fanout 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set root_net [[$block findBTerm $port_name] getNet]
@@ -313,10 +314,11 @@ proc buffer_tree {port_name buffer_master fanout} {
 
   set level 0
   set buffers 0
-  while {[llength $sinks] > $fanout} {
+  set level_fanout $fanout
+  while {[llength $sinks] > $level_fanout} {
     set next {}
     set group_index 0
-    foreach group [split_sinks $sinks $fanout] {
+    foreach group [split_sinks $sinks $level_fanout] {
       set name ${port_name}_tree_${level}_$group_index
       set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
       set net [odb::dbNet_create $block ${name}_net]
@@ -341,6 +343,9 @@ proc buffer_tree {port_name buffer_master fanout} {
     }
     set sinks $next
     incr level
+    if {$upper_fanout > 0} {
+      set level_fanout $upper_fanout
+    }
   }
   puts "scan: $port_name drives $buffers buffers in $level levels"
 }

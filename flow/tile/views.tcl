@@ -44,6 +44,20 @@ if {$routed} {
 }
 write_timing_model -library_name dmr_tile_$corner $views/dmr_tile_$corner.lib
 
+# Register clock arrival from the clock pin. The timing model gives only
+# the earliest and latest register, and the top balances the tile to the
+# mean of all of them.
+if {$routed} {
+  set arrivals [dict values [lindex [dict values [::clock_arrival::sinks clk]] 0]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set latency [open $views/dmr_tile_$corner.latency w]
+  puts $latency [format "registers %d" [llength $arrivals]]
+  puts $latency [format "mean_ps %.1f" $mean]
+  puts $latency [format "min_ps %.1f" [tcl::mathfunc::min {*}$arrivals]]
+  puts $latency [format "max_ps %.1f" [tcl::mathfunc::max {*}$arrivals]]
+  close $latency
+}
+
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------

@@ -1,15 +1,7 @@
 # ===========================================================================
 # cts.tcl : top clock trunk, taps, trees and repair
 # ===========================================================================
-
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-source $flow_dir/common/report.tcl
-
-set build $::env(BUILD_DIR)
-set views $::env(TILE_VIEWS)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # ---------------------------------------------------------------------------
 # Design and corners
@@ -17,10 +9,7 @@ set_thread_count $::env(PNR_THREADS)
 
 # Setup and hold are repaired together, so the slow and fast libraries share
 # the session.
-read_timing_corners
-foreach corner {slow fast} {
-  read_liberty -corner $corner $views/dmr_tile_$corner.lib
-}
+read_top_corners
 
 read_db $build/3_place.odb
 read_sdc $::env(SDC)
@@ -33,12 +22,7 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M2-M7
-
-proc centre_of {box} {
-  global dbu
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
@@ -60,6 +44,20 @@ foreach iterm $sram_pins {
 }
 puts "clocks: [llength $sram_pins] SRAM clock pins taken off clk"
 
+# The tiles' clock pins come off too, and each gets a chain of its own from
+# its column's tap once the register tree stands. Balanced by the tree
+# builder with the rest, the tile columns' registers came up to 76 ps apart.
+set tile_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "dmr_tile"} {
+    lappend tile_pins $iterm
+  }
+}
+foreach iterm $tile_pins {
+  $iterm disconnect
+}
+puts "clocks: [llength $tile_pins] tile clock pins taken off clk"
+
 # ---------------------------------------------------------------------------
 # Trunk
 # ---------------------------------------------------------------------------
@@ -76,14 +74,11 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set die_centre   [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
 
 set tap_x {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dmr_tile"} {
-    set x [lindex [centre_of [[$inst findITerm clk] getBBox]] 0]
-    set x [format %.3f $x]
-    lappend column_tiles($x) $inst
-    if {$x ni $tap_x} {
-      lappend tap_x $x
-    }
+foreach iterm $tile_pins {
+  set x [format %.3f [lindex [centre_of [$iterm getBBox]] 0]]
+  lappend column_tiles($x) [$iterm getInst]
+  if {$x ni $tap_x} {
+    lappend tap_x $x
   }
 }
 set tap_x [lsort -real $tap_x]
@@ -342,6 +337,59 @@ dict for {net pins} $early {
 puts "clocks: $index buffers delay [llength [concat {*}[dict values $early]]] early port registers"
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------------------
+# Tile clock pins
+# ---------------------------------------------------------------------------
+
+# Each tile's clock pin hangs on its column's tap through a chain of
+# buffers, one added at a time until its registers, at the mean latency of
+# the tile's own extracted view, meet the top's registers' mean at the slow
+# corner.
+foreach corner {slow fast} {
+  set source [open $views/dmr_tile_$corner.latency]
+  if {![regexp {mean_ps ([0-9.]+)} [read $source] whole tile_latency($corner)]} {
+    error "cts: no mean latency in $views/dmr_tile_$corner.latency"
+  }
+  close $source
+}
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text whole early late]} {
+    error "cts: no clock arrival at $pin"
+  }
+  return $late
+}
+
+set chain_cell BUFx4_ASAP7_75t_R
+foreach iterm $tile_pins {
+  set tile [[$iterm getInst] getName]
+  lassign [centre_of [$iterm getBBox]] pin_x pin_y
+  set column [lsearch -exact $tap_x [format %.3f $pin_x]]
+  $iterm connect [lindex $tap_nets $column]
+  set y [expr {$pin_y > $spine_middle ? $spine_top - 1.2 : $spine_bottom + 1.2}]
+  set stage 0
+  while {1} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_latency clk slow] - [pin_arrival $tile/clk slow] - $tile_latency(slow)}]
+    if {($stage == 0 && $gap <= 0) || ($stage > 0 && $gap < $stage_delay / 2)} {
+      break
+    }
+    if {$stage >= 24} {
+      error "cts: $tile is still $gap ps ahead of the top's registers after 24 stages"
+    }
+    set before [pin_arrival $tile/clk slow]
+    set_dont_touch [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $tile/clk] \
+                      -location [list $pin_x $y] -buffer_name clk_${tile}_$stage -net_name clk_${tile}_$stage]
+    estimate_parasitics -placement
+    set stage_delay [expr {[pin_arrival $tile/clk slow] - $before}]
+    incr stage
+  }
+  puts [format "clocks: %s on tap %d through %d stages, registers %+.1f ps from the top's mean at the slow corner" \
+          $tile $column $stage [expr {-$gap}]]
+}
+detailed_placement
+
 # The AXI4-Lite tree is a few levels deep, against the trunk and taps of
 # clk. A chain of buffers at its root, in the east end of the spine above
 # its pin, brings its registers to the mean arrival of clk at the slow
@@ -400,25 +448,10 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net scan_en \
 # out longer once routed, and one SI pin then reached 340 ps against 320.
 repair_design -case_ports -slew_margin 20
 
-# Every input port that switches meets a buffer first. The placed netlist
-# had s_axis_tvalid and m_axis_tready straight on gates; the new buffers are
-# held so that later repairs keep them.
-foreach port [all_inputs -no_clocks] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set name [string map {[ _ ] _} [get_full_name $port]]
-    set_dont_touch [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [$net getName] \
-                      -buffer_name port_$name -net_name port_$name]
-    puts "clocks: port buffer on [get_full_name $port]"
-  }
-}
+# Every input port that switches meets one buffer first. The placed netlist
+# had s_axis_tvalid and m_axis_tready straight on gates, and 25 scan inputs
+# on tile pins.
+buffer_input_ports cts
 # Flat timing read the scan inputs' hold into the tiles 6 to 10 ps worse
 # than the tile's timing view, so the top keeps 15 ps in hand.
 repair_timing -setup -hold -hold_margin 15
@@ -451,6 +484,11 @@ foreach corner {slow fast} {
         lappend arrivals [expr {($early + $late) / 2}]
       }
     }
+  }
+  foreach iterm $tile_pins {
+    set tile [[$iterm getInst] getName]
+    puts [format "clocks: %s %s registers %+.1f ps from the top's mean" $tile $corner \
+            [expr {[pin_arrival $tile/clk $corner] + $tile_latency($corner) - [mean_latency clk $corner]}]]
   }
   puts [format "clocks: tile clock pins %s %.1f to %.1f ps" $corner \
           [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

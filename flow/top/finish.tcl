@@ -1,25 +1,14 @@
 # ===========================================================================
 # finish.tcl : top fill, final views and extracted timing
 # ===========================================================================
-
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-source $flow_dir/common/report.tcl
-
-set build $::env(BUILD_DIR)
-set views $::env(TILE_VIEWS)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # ---------------------------------------------------------------------------
 # Design and corners
 # ---------------------------------------------------------------------------
 
 # Slow and fast share the session.
-read_timing_corners
-foreach corner {slow fast} {
-  read_liberty -corner $corner $views/dmr_tile_$corner.lib
-}
+read_top_corners
 
 read_db $build/5_route.odb
 set ::clock_tree_built 1
@@ -27,76 +16,11 @@ set_layer_parasitics
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
-# Spine M6 beyond the spine
+# Grid
 # ---------------------------------------------------------------------------
 
-# The grid's spine M6 straps were counted by half pitches and run on over the
-# upper tiles' bands, where their vias to M7 stand 8 nm from those on the
-# tiles' own M6 pins (V6.S.1-2-3). They feed nothing there, so the straps,
-# their M6 vias and their pin shapes outside the spine are removed after
-# routing, which leaves the placement and routes as they are.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-set m6 [$tech findLayer M6]
-set spine_bottom [expr {round([[odb::dbDoubleProperty_find $block spine_bottom] getValue] * $dbu)}]
-set spine_top    [expr {round([[odb::dbDoubleProperty_find $block spine_top] getValue] * $dbu)}]
-set straps 0
-set vias 0
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    set removed {}
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m6 &&
-          ([$box yMin] >= $spine_top || [$box yMax] <= $spine_bottom)} {
-        lappend removed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        odb::dbSBox_destroy $box
-        incr straps
-      }
-    }
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      if {$via eq "NULL" || $via eq ""} { set via [$box getTechVia] }
-      if {[$via getBottomLayer] ne $m6} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach strap $removed {
-        lassign $strap x1 y1 x2 y2
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-          odb::dbSBox_destroy $box
-          incr vias
-          break
-        }
-      }
-    }
-  }
-}
-set pins 0
-foreach net_name {VDD VSS} {
-  foreach port [[$block findNet $net_name] getBTerms] {
-    foreach pin [$port getBPins] {
-      set kept {}
-      foreach box [$pin getBoxes] {
-        if {[$box getTechLayer] eq $m6 && ([$box yMin] >= $spine_top || [$box yMax] <= $spine_bottom)} {
-          incr pins
-        } else {
-          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      set status [$pin getPlacementStatus]
-      odb::dbBPin_destroy $pin
-      set pin [odb::dbBPin_create $port]
-      foreach box $kept {
-        odb::dbBox_create $pin {*}$box
-      }
-      $pin setPlacementStatus $status
-    }
-  }
-}
-puts "trim: $pins M6 pin shapes outside the spine removed"
-puts "trim: $straps M6 straps and $vias vias outside the spine removed"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 check_power_grid -net VDD
 check_power_grid -net VSS
 

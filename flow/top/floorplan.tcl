@@ -1,19 +1,11 @@
 # ===========================================================================
 # floorplan.tcl : die, tiles, SRAM spine, unit fences and pins
 # ===========================================================================
-
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-
-set build $::env(BUILD_DIR)
-set views $::env(TILE_VIEWS)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_technology
 read_lef $views/dmr_tile.lef
-read_timing_libraries slow
-read_liberty $views/dmr_tile_slow.lib
+read_top_corner slow
 read_verilog $::env(NETLIST)
 link_design souris_dmr
 read_sdc $::env(SDC)
@@ -51,20 +43,36 @@ foreach inst [$block getInsts] {
 odb::dbDoubleProperty_create $block netlist_cell_area $top_cells
 odb::dbDoubleProperty_create $block sram_area $sram_area
 
-# Four tiles and five channels of about 5 um make the width. It is rounded up
-# to 2.16 um, where sites (0.054), M5 tracks (0.048) and, for the half
-# height, rows (0.27) all meet, and the channels take up the rest.
-set die_width  [expr {ceil((4 * $tile_width + 5 * $channel) / 2.16) * 2.16}]
-set die_height [expr {$die_width / 2}]
-set channel_x  [expr {($die_width - 4 * $tile_width) / 5}]
+# The spine is sized first, at the starting utilization, from the
+# synthesized cells and the SRAMs. Four tiles and channels of at least
+# 3.5 um make the width, rounded up to 2.16 um, where sites (0.054), M5
+# tracks (0.048) and, for the half height, rows (0.27) all meet. The 2:1
+# die then leaves the edge channels.
+set spine_goal  [expr {($top_cells + $sram_area) / $top_utilization}]
+set die_width   [expr {ceil((4 * $tile_width + 5 * 3.5) / 2.16) * 2.16}]
+set die_height  [expr {$die_width / 2}]
+set channel_x   [expr {($die_width - 4 * $tile_width) / 5}]
 
-# Lower tile row, spine and upper tile row from the south edge up; the
-# spine takes what the two rows and their edge channels leave.
-set channel_y    [snap $channel 0.27]
-set spine_bottom [expr {$channel_y + $tile_height}]
-set spine_height [expr {floor(($die_height - 2 * $tile_height - 2 * $channel_y) / 0.27) * 0.27}]
-set spine_top    [expr {$spine_bottom + $spine_height}]
+# The SRAM row sits on the 2.16 um grid, so that its M4 pins meet the
+# tracks, with an equal strip of rows below and above it. At the spine goal
+# the strips would have 8 rows each, and three placements of that spine
+# failed global routing: over the 42 um macros only M6 runs east to west,
+# and 2,089 nets had to cross bank 3's slice against 1,928 tracks (run
+# R10). The strips keep the 15 rows of run R09, which routed, and the edge
+# channels give up the room, so that the die keeps its outline.
+set ram_master  [$db findMaster fakeram_256x64]
+set ram_height  [expr {[$ram_master getHeight] / double($dbu)}]
+set goal_rows   [expr {floor(($spine_goal / $die_width - $ram_height) / 2 / 0.27)}]
+set strip       [expr {max($goal_rows, 15) * 0.27}]
+set ram_bottom  [expr {floor(($die_height / 2 - $ram_height / 2) / 2.16) * 2.16}]
+set spine_bottom [expr {$ram_bottom - $strip}]
+set spine_top    [expr {ceil(($ram_bottom + $ram_height + $strip) / 0.27 - 1e-6) * 0.27}]
+set spine_height [expr {$spine_top - $spine_bottom}]
+set channel_y    [expr {$spine_bottom - $tile_height}]
 set channel_top  [expr {$die_height - $spine_top - $tile_height}]
+if {$channel_y < 1.0 || $channel_top < 1.0 || $channel_x < 3.5} {
+  error [format "floorplan: channels %.2f, %.2f and %.2f um leave no room" $channel_x $channel_y $channel_top]
+}
 
 set spine_area [expr {$die_width * $spine_height}]
 puts [format "outline: die %.3f x %.3f um (%.1f um2), tile %.3f x %.3f um, channels %.2f um across, %.2f and %.2f um at the edges" \
@@ -73,6 +81,8 @@ puts [format "outline: die %.3f x %.3f um (%.1f um2), tile %.3f x %.3f um, chann
 puts [format "spine: %.2f to %.2f um (%.2f um), top cells %.1f um2 and SRAMs %.1f um2 over %.1f um2, %.1f%%" \
         $spine_bottom $spine_top $spine_height $top_cells $sram_area $spine_area \
         [expr {100 * ($top_cells + $sram_area) / $spine_area}]]
+puts [format "spine: SRAM row %.2f to %.2f um, strips of %.2f and %.2f um" \
+        $ram_bottom [expr {$ram_bottom + $ram_height}] $strip [expr {$spine_top - $ram_bottom - $ram_height}]]
 odb::dbDoubleProperty_create $block spine_bottom $spine_bottom
 odb::dbDoubleProperty_create $block spine_top $spine_top
 
@@ -118,11 +128,11 @@ set ram_high [$db findMaster fakeram7_256x32]
 set regfile  [$db findMaster fakeregfile_128x64]
 set low_width  [expr {[$ram_low getWidth] / double($dbu)}]
 set high_width [expr {[$ram_high getWidth] / double($dbu)}]
-set ram_height [expr {[$ram_low getHeight] / double($dbu)}]
 set regfile_width  [expr {[$regfile getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
-set bank_pitch [snap [expr {$low_width + $slice_width + $high_width}] 0.432]
-set ram_bottom [snap [expr {$spine_bottom + ($spine_height - $ram_height) / 2}] 2.16]
+# Each bank's 256x32 macro keeps about 0.5 um to the next bank's 256x64,
+# since their edge shapes on M1 to M4 broke spacing at 0.01 um.
+set bank_pitch [expr {ceil(($low_width + $slice_width + $high_width + 0.5) / 0.432) * 0.432}]
 
 # The ends share the spine left by the bank row one to two: the west end
 # holds only the stream input and column 0's rotation, while the east end
@@ -151,7 +161,7 @@ foreach inst [$block getInsts] {
     place_macro -macro_name [$inst getName] -location [list $x $ram_bottom] -orientation MY
     set slice_left($bank) [expr {$x + $low_width}]
   } else {
-    set x [snap [expr {$x + $bank_pitch - $high_width}] 0.054]
+    set x [snap [expr {$x + $low_width + $slice_width}] 0.054]
     place_macro -macro_name [$inst getName] -location [list $x $ram_bottom] -orientation R0
     set slice_right($bank) $x
   }
@@ -241,6 +251,7 @@ for {set round 0} {$round < 3} {incr round} {
 # The bank's registers take the middle 3 um of the slice, about 40% full;
 # both sides stay open to the rotation and to buffers.
 set halo 0.54
+set halo_rows 0.54
 set bank_fence_width 3.024
 set ram_top [expr {$ram_bottom + $ram_height}]
 for {set bank 0} {$bank < 8} {incr bank} {
@@ -319,9 +330,10 @@ for {set tile_index 0} {$tile_index < 8} {incr tile_index} {
 # Taps
 # ---------------------------------------------------------------------------
 
-# A halo of ten sites keeps the SRAM pin edges clear for their M4 escapes
+# A halo of ten sites keeps the SRAM pin edges clear for their M4 escapes,
+# and two rows above and below each macro.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo -halo_width_y 0.54
+  -halo_width_x $halo -halo_width_y $halo_rows
 
 # ---------------------------------------------------------------------------
 # Power grid

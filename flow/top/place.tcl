@@ -1,19 +1,10 @@
 # ===========================================================================
 # place.tcl : top placement, scan stitching and timing at SS
 # ===========================================================================
-
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/common/scan.tcl
-source $flow_dir/common/report.tcl
 
-set build $::env(BUILD_DIR)
-set views $::env(TILE_VIEWS)
-set_thread_count $::env(PNR_THREADS)
-
-read_timing_libraries slow
-read_liberty $views/dmr_tile_slow.lib
+read_top_corner slow
 read_db $build/2_scan.odb
 read_sdc $::env(SDC)
 set_layer_parasitics
@@ -23,7 +14,7 @@ set_dont_use $dont_use_cells
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {fakeram* fakeregfile*}]
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ---------------------------------------------------------------------------
 # Global placement
@@ -40,7 +31,9 @@ unset_dont_touch [get_nets scan_en]
 # Chains 0 to 3 are the top's own; the tiles' chains reach their pins
 # through the netlist.
 scan_stitch 4 scan_in scan_out $build/scan_chains.txt
-buffer_tree scan_en BUFx4_ASAP7_75t_R 24
+# Above the leaves each buffer drives four, since one level of 17 buffers
+# along the whole spine reached 720 ps of slew at sign-off
+buffer_tree scan_en BUFx4_ASAP7_75t_R 24 4
 
 # ---------------------------------------------------------------------------
 # Repair and legalisation

@@ -1,25 +1,14 @@
 # ===========================================================================
 # route.tcl : top global route, repair and detailed route
 # ===========================================================================
-
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-source $flow_dir/common/report.tcl
-
-set build $::env(BUILD_DIR)
-set views $::env(TILE_VIEWS)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # ---------------------------------------------------------------------------
 # Design and corners
 # ---------------------------------------------------------------------------
 
 # Slow and fast share the session.
-read_timing_corners
-foreach corner {slow fast} {
-  read_liberty -corner $corner $views/dmr_tile_$corner.lib
-}
+read_top_corners
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -30,7 +19,7 @@ set_dont_use $dont_use_cells
 
 # Signals and clocks route on M2 to M7, with M1 left to the cells' pins;
 # M8 and M9 carry only the power mesh.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ASAP7's technology LEF has no antenna rules, so no antenna repair runs
 
@@ -58,6 +47,7 @@ report_corners "global route"
 # the touched nets again sent the long lanes along the spine round the
 # crowded rows and cost 50 ps of setup.
 repair_timing -setup -hold -hold_margin 15
+buffer_input_ports route
 detailed_placement
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
