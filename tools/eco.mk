@@ -80,7 +80,8 @@ $(TILE_ECO)/eco.gds: $(TILE_ECO)/eco.def flow/common/stream.py
 	$(call stream,$(TILE_ECO)/eco.def,$@,$(KIT_MACRO_LEFS),$(KIT_MACRO_GDS))
 
 TILE_ECO_VIEW_FILES = $(TILE_ECO_VIEWS)/dmr_tile.lef \
-                      $(foreach corner,slow typical fast,$(TILE_ECO_VIEWS)/dmr_tile_$(corner).lib)
+                      $(foreach corner,slow typical fast,$(TILE_ECO_VIEWS)/dmr_tile_$(corner).lib) \
+                      $(foreach corner,slow typical fast,$(TILE_ECO_VIEWS)/dmr_tile_$(corner).latency)
 
 # The view script extracts the wires only for a stage named final, so the
 # ECO database stands under that name in its own folder.
