@@ -38,6 +38,7 @@ include tools/synth.mk
 -include tools/equiv.mk
 -include tools/scan.mk
 -include tools/flat.mk
+-include checks/ir.mk
 -include checks/ci.mk
 
 # ---------------------------------------------------------------------------

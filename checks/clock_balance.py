@@ -22,7 +22,7 @@ def read_groups(text):
 def main():
     parser = argparse.ArgumentParser(description='clock balance across the hierarchy')
     parser.add_argument('logs', nargs='+')
-    parser.add_argument('--offset', type=float, default=71.4, help='largest gap of a group mean from the top mean, ps')
+    parser.add_argument('--offset', type=float, default=25.0, help='largest gap of a group mean from the top mean, ps')
     parser.add_argument('--insertion', type=float, default=600.0, help='largest insertion delay, ps')
     args = parser.parse_args()
 

@@ -45,10 +45,11 @@ foreach tile $tiles {
 # Slack
 # ---------------------------------------------------------------------------
 
-# Paths between registers and macro pins are judged here. Port budgets
-# count from the mean clock arrival, which in a flat session takes in every
-# tile register, while the top's sign-off takes its own registers alone, so
-# paths from and to ports are reported but judged by the top's sign-off.
+# Paths between registers and macro pins, and paths from and to ports, are
+# judged. Port budgets count from the mean clock arrival, which in a flat
+# session takes in every tile register; the tiles are balanced to the top's
+# registers, so that mean stays within a few ps of the top's own, which the
+# clock lines below show.
 set starts [all_registers -clock_pins]
 set ends   [all_registers -data_pins]
 foreach check {max min} {
@@ -57,13 +58,15 @@ foreach check {max min} {
     error "flat: no $check path between registers found"
   }
   set path [lindex $paths 0]
-  puts [format "flat: %s %s %s slack %.1f" $mode $corner $check [get_property $path slack]]
-  puts [format "flat: %s %s %s endpoint %s" $mode $corner $check \
-          [get_full_name [get_property $path endpoint]]]
+  puts [format "flat: %s %s %s slack %.1f between registers at %s" $mode $corner $check \
+          [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 
   set paths [find_timing_paths -path_delay $check -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "flat: no $check path found"
+  }
   set path [lindex $paths 0]
-  puts [format "flat: %s %s %s with ports, not judged, %.1f at %s" $mode $corner $check \
+  puts [format "flat: %s %s %s slack %.1f with ports at %s" $mode $corner $check \
           [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 report_checks -path_delay max -from $starts -to $ends -group_path_count 20 -endpoint_path_count 1 \

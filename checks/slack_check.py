@@ -37,7 +37,8 @@ def read_figures(kind, text):
             figures['violations'] = -float(values[-1])
     elif kind == 'flat':
         for mode, corner, check, value in re.findall(r'^flat: (\w+) (\w+) (max|min) slack (-?[\d.]+)', text, re.M):
-            figures[f'{mode}_{corner}_{"setup" if check == "max" else "hold"}'] = float(value)
+            name = f'{mode}_{corner}_{"setup" if check == "max" else "hold"}'
+            figures[name] = min(figures.get(name, float(value)), float(value))
     else:
         raise ValueError(f'unknown kind {kind}')
     if not figures:
