@@ -119,10 +119,10 @@ proc total_leakage {block leakage} {
 # Candidates
 # ---------------------------------------------------------------------------
 
-# Logic cells of LVT or SLVT with an RVT twin, most leakage saved first.
-# Fill, taps and every cell that drives a clock (tree buffers, clock gates)
-# keep their masters, as do the instances named in kept. Cells go by their
-# timing names, which carry no escapes, unlike the database's.
+# LVT and SLVT logic cells with an RVT twin, most leakage saved first
+#
+# Every cell that drives a clock keeps its master. Cells go by their timing
+# names, since the database's names carry escapes.
 proc swap_candidates {block leakage kept} {
   set db [ord::get_db]
   set candidates {}
@@ -290,7 +290,7 @@ proc back_off_swaps {swaps setup_margin hold_margin} {
 # Swap lists
 # ---------------------------------------------------------------------------
 
-# One instance name a line; a missing file keeps nothing
+# Kept cells, one name a line
 proc read_kept_cells {path} {
   set kept [dict create]
   if {[file exists $path]} {
