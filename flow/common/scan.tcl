@@ -287,7 +287,8 @@ proc scan_stitch {chain_count scan_in scan_out report_file} {
 # Splits the sinks at the median of their longer side until each group fits
 # one buffer, places a buffer at each group's centre and repeats on the
 # buffers until the port drives no more than one group. Levels above the
-# leaves may take a smaller fanout, so that their long nets keep the slew.
+# leaves may take a smaller fanout and a stronger buffer, so that their
+# long nets keep the slew.
 proc split_sinks {sinks fanout} {
   if {[llength $sinks] <= $fanout} {
     return [list $sinks]
@@ -301,7 +302,7 @@ proc split_sinks {sinks fanout} {
                  [split_sinks [lrange $sorted $middle end] $fanout]]
 }
 
-proc buffer_tree {port_name buffer_master fanout {upper_fanout 0}} {
+proc buffer_tree {port_name buffer_master fanout {upper_fanout 0} {upper_master ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set root_net [[$block findBTerm $port_name] getNet]
@@ -345,6 +346,9 @@ proc buffer_tree {port_name buffer_master fanout {upper_fanout 0}} {
     incr level
     if {$upper_fanout > 0} {
       set level_fanout $upper_fanout
+    }
+    if {$upper_master ne ""} {
+      set buffer_master $upper_master
     }
   }
   puts "scan: $port_name drives $buffers buffers in $level levels"

@@ -38,7 +38,10 @@ set_layer_parasitics
 if {$routed} {
   set_propagated_clock [all_clocks]
   set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics
+  # Without -for_timing the extracted wires reach timing only through a
+  # SPEF, and the views were written with no wires: the clock tree arcs
+  # read 125 to 155 ps at SS against 186 ps flat.
+  extract_parasitics -for_timing
 } else {
   estimate_parasitics -placement
 }
@@ -48,6 +51,9 @@ write_timing_model -library_name dmr_tile_$corner $views/dmr_tile_$corner.lib
 # the earliest and latest register, and the top balances the tile to the
 # mean of all of them.
 if {$routed} {
+  # The top's chain drives the pin with about 40 ps at SS, where the
+  # model's own ideal edge would read the first stage 10 ps short
+  set_input_transition 40 [get_ports clk]
   set arrivals [dict values [lindex [dict values [::clock_arrival::sinks clk]] 0]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set latency [open $views/dmr_tile_$corner.latency w]

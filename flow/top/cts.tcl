@@ -45,8 +45,9 @@ foreach iterm $sram_pins {
 puts "clocks: [llength $sram_pins] SRAM clock pins taken off clk"
 
 # The tiles' clock pins come off too, and each gets a chain of its own from
-# its column's tap once the register tree stands. Balanced by the tree
-# builder with the rest, the tile columns' registers came up to 76 ps apart.
+# the branch above its column's tap once the register tree stands. Balanced
+# by the tree builder with the rest, the tile columns' registers came up to
+# 76 ps apart.
 set tile_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq "dmr_tile"} {
@@ -341,10 +342,12 @@ estimate_parasitics -placement
 # Tile clock pins
 # ---------------------------------------------------------------------------
 
-# Each tile's clock pin hangs on its column's tap through a chain of
-# buffers, one added at a time until its registers, at the mean latency of
-# the tile's own extracted view, meet the top's registers' mean at the slow
-# corner.
+# Each tile's clock pin hangs on its column's tap or on the branch above it,
+# whichever brings its registers, at the mean latency of the tile's own
+# extracted view, nearer the top's registers' mean at both corners. On the
+# taps alone the tiles came up to 26 ps late at SS, and a buffer below the
+# tap adds about 50 ps, too coarse a step. The tiles' LVT trees scale less
+# from SS to FF than the top's RVT tree, so the worse corner decides.
 foreach corner {slow fast} {
   set source [open $views/dmr_tile_$corner.latency]
   if {![regexp {mean_ps ([0-9.]+)} [read $source] whole tile_latency($corner)]} {
@@ -361,34 +364,57 @@ proc pin_arrival {pin corner} {
   return $late
 }
 
-set chain_cell BUFx4_ASAP7_75t_R
+# Tile registers against the top's, late positive, at each corner
+proc tile_offsets {tile} {
+  global tile_latency
+  estimate_parasitics -placement
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[pin_arrival $tile/clk $corner] + $tile_latency($corner) - [mean_latency clk $corner]}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+# The branch nets are held, so the pins go on and off them by hand
+proc hang_pin {iterm net} {
+  set held [get_nets [$net getName]]
+  unset_dont_touch $held
+  $iterm connect $net
+  set_dont_touch $held
+}
+
+proc unhang_pin {iterm} {
+  set held [get_nets [[$iterm getNet] getName]]
+  unset_dont_touch $held
+  $iterm disconnect
+  set_dont_touch $held
+}
+
 foreach iterm $tile_pins {
   set tile [[$iterm getInst] getName]
-  lassign [centre_of [$iterm getBBox]] pin_x pin_y
-  set column [lsearch -exact $tap_x [format %.3f $pin_x]]
-  $iterm connect [lindex $tap_nets $column]
-  set y [expr {$pin_y > $spine_middle ? $spine_top - 1.2 : $spine_bottom + 1.2}]
-  set stage 0
-  while {1} {
-    estimate_parasitics -placement
-    set gap [expr {[mean_latency clk slow] - [pin_arrival $tile/clk slow] - $tile_latency(slow)}]
-    if {($stage == 0 && $gap <= 0) || ($stage > 0 && $gap < $stage_delay / 2)} {
-      break
-    }
-    if {$stage >= 24} {
-      error "cts: $tile is still $gap ps ahead of the top's registers after 24 stages"
-    }
-    set before [pin_arrival $tile/clk slow]
-    set_dont_touch [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $tile/clk] \
-                      -location [list $pin_x $y] -buffer_name clk_${tile}_$stage -net_name clk_${tile}_$stage]
-    estimate_parasitics -placement
-    set stage_delay [expr {[pin_arrival $tile/clk slow] - $before}]
-    incr stage
+  set column [lsearch -exact $tap_x [format %.3f [lindex [centre_of [$iterm getBBox]] 0]]]
+  set tap [lindex $tap_nets $column]
+  set branch [lindex [list $west_net $west_net $east_net $east_net] $column]
+
+  hang_pin $iterm $branch
+  set branch_offsets [tile_offsets $tile]
+  unhang_pin $iterm
+  $iterm connect $tap
+  set offsets [tile_offsets $tile]
+  set source tap
+  if {[worst_offset $branch_offsets] < [worst_offset $offsets]} {
+    $iterm disconnect
+    hang_pin $iterm $branch
+    set offsets $branch_offsets
+    set source branch
   }
-  puts [format "clocks: %s on tap %d through %d stages, registers %+.1f ps from the top's mean at the slow corner" \
-          $tile $column $stage [expr {-$gap}]]
+  puts [format "clocks: %s on the %s of column %d, registers %+.1f ps at SS and %+.1f ps at FF from the top's mean" \
+          $tile $source $column {*}$offsets]
 }
-detailed_placement
 
 # The AXI4-Lite tree is a few levels deep, against the trunk and taps of
 # clk. A chain of buffers at its root, in the east end of the spine above

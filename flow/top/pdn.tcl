@@ -21,7 +21,9 @@ set spine_top    [[odb::dbDoubleProperty_find $block spine_top] getValue]
 # mesh feeds M7 from the bumps. Both nets of a layer alternate at half its
 # pitch. M8 at 10.8 um keeps the M7 runs over the tiles short, and M9 at
 # 3.2 um carries VSS to the rows beyond the last bump row; at 21.6 um and
-# 1.6 um the top's drop read 3.5% against its 2.25% (run R11).
+# 1.6 um the top's drop read 3.5% against its 2.25% (run R11). M5 at 2.7 um
+# per net keeps the M2 rails short where the bank slices' fenced registers
+# and the clock trunk draw most; at 5.4 um a rail there lost 10 mV.
 set m6_pitch 5.4
 set m6_offset [expr {$spine_bottom + $m6_pitch / 4}]
 # The count is of strap pairs, one pitch apart
@@ -30,7 +32,7 @@ set m6_count [expr {int(($spine_top - $m6_offset) / $m6_pitch)}]
 define_pdn_grid -name die -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -layer M5 -width 0.12  -pitch 5.4  -spacing [expr {2.7 - 0.12}]  -offset 1.35
+add_pdn_stripe -layer M5 -width 0.12  -pitch 2.7  -spacing [expr {1.35 - 0.12}] -offset 0.675
 add_pdn_stripe -layer M6 -width 0.288 -pitch $m6_pitch -spacing [expr {$m6_pitch / 2 - 0.288}] \
   -offset $m6_offset -number_of_straps $m6_count
 add_pdn_stripe -layer M7 -width 0.544 -pitch 10.8 -spacing [expr {5.4 - 0.544}]  -offset 2.7

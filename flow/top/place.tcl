@@ -31,9 +31,10 @@ unset_dont_touch [get_nets scan_en]
 # Chains 0 to 3 are the top's own; the tiles' chains reach their pins
 # through the netlist.
 scan_stitch 4 scan_in scan_out $build/scan_chains.txt
-# Above the leaves each buffer drives four, since one level of 17 buffers
-# along the whole spine reached 720 ps of slew at sign-off
-buffer_tree scan_en BUFx4_ASAP7_75t_R 24 4
+# Above the leaves each BUFx12f drives four, since one level of 17 BUFx4
+# along the whole spine reached 720 ps of slew at sign-off, and BUFx4 at
+# fanout four still 393 ps on the upper levels' long nets
+buffer_tree scan_en BUFx4_ASAP7_75t_R 24 4 BUFx12f_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Repair and legalisation
