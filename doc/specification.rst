@@ -623,13 +623,17 @@ design's synthesized cell area (runs R03 and R08 in ``runs/``). The tile's
 rows), with the aspect that lets four tiles and five channels fill a 2:1
 die.
 
-The die carries four tiles above and four below the spine, with 5 um
-channels between tiles and to the die edge. The spine holds the sixteen
-line-buffer macros (42 um tall) in one row with a 4.5 um strip of rows along
-each tile row for the transport registers, so it is 51 um tall whatever the
-top's utilization gives. The die is therefore 421.2 um by 210.6 um. The
-lower row is mirrored about the x axis, so every tile presents its pin edge
-to the spine.
+The die carries four tiles above and four below the spine. Its width is
+four tiles and five channels of at least 3.5 um, rounded up to 2.16 um, and
+the die is 2:1, so it is 414.72 um by 207.36 um. At 62% the spine would be
+46.4 um tall and leave strips of 8 rows beside the 42 um macros. Three
+placements of that spine failed global routing, because over the macros
+only M6 runs east to west and the bank row's read data, the stream input
+and the tiles' outputs cross the whole spine (run R13). The spine therefore
+keeps the strips of 15 rows that routed in run R09, and the edge channels
+give up the room, so that the die stays within its area goal. The lower row
+is mirrored about the x axis, so every tile presents its pin edge to the
+spine.
 
 .. table:: Outlines
 
@@ -638,26 +642,27 @@ to the spine.
    ==============  ==========  ===========  ==========
    Tile core       98.93       74.52        7,372
    Tile outline    98.93       75.06        7,426
-   Spine           421.2       50.22        21,153
-   Die             421.2       210.6        88,705
+   Spine           414.72      50.22        20,827
+   Die             414.72      207.36       85,996
    ==============  ==========  ===========  ==========
 
-The tile's outline of 7,426 um2 and the die of 88,705 um2 are the area goals
-(``die_area_um2``) of the two levels from RTL freeze on. After freeze, an RTL
-change needs a reason from a report, a review or a failing test, and is
-recorded in ``runs/``.
+The channels are 3.80 um between tiles and at the west and east edges, and
+2.97 um and 4.05 um at the south and north edges. The locked area goals
+(``die_area_um2``) are 7,455 um2 for the tile and 86,900 um2 for the top.
+After freeze, an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/``.
 
-The top's 18,191 cells (3,242 um2) and 17 macros (8,708 um2) fill 56.5% of
-the spine, against the 62% planned from 30,000 cells. A spine low enough for
-62% would be lower than the macros, so the outline keeps the 51 um spine and
-the figure is an open item.
+The top's 18,319 cells (3,250 um2) and 17 macros (8,708 um2) fill 57.4% of
+the spine, against the 62% planned. The figure is an open item.
 
 Each bank is its ``fakeram_256x64`` (MY), a bank slice of 12 um and its
 ``fakeram7_256x32`` (R0), with both pin edges facing the slice. The slice's
 own registers are fenced in its middle 3 um, about 40% full, and the rows of
 about 3.9 um on either side take the rotation of the tile column above and
-its buffers. The SRAMs keep a halo of 0.54 um for the taps. The bank row runs
-from 41.5 um to 338.7 um, so the spine's ends split the rest one to two: the
+its buffers. The SRAMs keep a halo of 0.54 um for the taps, and each bank's
+256x32 macro stands 0.5 um from the next bank's 256x64. The bank pitch is
+37.58 um, and the bank row runs from 38.0 um to 338.7 um, so the spine's
+ends split the rest one to two: the
 west end holds the stream input, and the longer east end the confidence
 store, register file and the 24-entry output queue. Each tile's transport
 registers are fenced in the nine rows of the spine strip next to its pins. The
@@ -679,9 +684,12 @@ from a strap of its net. They take 6% of the band's M6 tracks, and the top's
 M7 meets them as it meets the other supply pins. M5 takes rectangles only,
 so each strap keeps one width over its whole length.
 
-The top's grid adds M7 straps of 0.544 um at a 10.8 um pitch and an M8 and
-M9 mesh of 1.6 um straps at a 21.6 um pitch, stacked down to the tiles' M6
-pins and to the spine's own straps, with M5 straps over the SRAMs. Supply
+The top's grid adds M7 straps of 0.544 um at a 10.8 um pitch, M8 straps of
+1.6 um at 10.8 um per net and M9 straps of 3.2 um at 21.6 um per net,
+stacked down to the tiles' M6 pins and to the spine's own straps, with M5
+straps over the SRAMs. The M8 pitch keeps the M7 runs over the tiles
+short, and the wide M9 carries the rail past the last row of its bumps
+(run R11). Supply
 comes from bumps. Each rail has a bump array at a 43.2 um pitch in both
 directions, the two rails' rows half a pitch apart, and every bump is a
 16 um pad over one M9 strap of its rail, fed at three points along it
@@ -692,11 +700,14 @@ tile. The tile draws 35.0 mW at TT on the sign-off workload (4.8 W/mm2 over
 its core), and its own drop from its M6 pins is 0.58% on VDD (run R08).
 
 ``clk`` enters at the south centre. Each tile has its own tree of LVT
-buffers, 140 in six levels, with an insertion of about 180 ps at SS. At the
-top, a trunk along the spine has a tap under each tile column that feeds the
-two tile clock pins, the feeder slices and the SRAMs of that region, and the
-SRAM clock pins hang on the register tree. ``s_axil_aclk`` has a small tree
-at the east end, balanced against ``clk`` at the shadow registers.
+buffers, 140 in six levels, whose registers arrive on average 112.9 ps
+after the tile's clock pin at SS and 66.6 ps at FF, as the tile's extracted
+database gives them. At the top, a trunk along the spine has a tap under
+each tile column. The tree below the taps clocks the top's registers, and
+the SRAM clock pins hang on that tree. Each tile's clock pin has a chain of
+buffers of its own from its column's tap, as long as its registers need to
+meet the mean of the top's registers at SS. ``s_axil_aclk`` has a small
+tree at the east end, balanced against ``clk`` at the shadow registers.
 
 The clock structure is held to the targets below, measured at each corner
 and mode by flat timing of the top with its eight tiles.
@@ -706,11 +717,16 @@ and mode by flat timing of the top with its eight tiles.
    ===============================================  ==============================
    Item                                             Target
    ===============================================  ==============================
-   Mean arrival of each tile's registers            within 71.4 ps (a tenth of the
-                                                    period) of the top's registers
-   Mean arrival of the SRAM clock pins              within 71.4 ps of the top's
+   Mean arrival of each tile's registers            within 25 ps of the top's
+                                                    registers
+   Mean arrival of the SRAM clock pins              within 25 ps of the top's
                                                     registers
    Latest clock pin of the hierarchy                600 ps
    Registers on port paths, either level            within 30 ps of the mean
    Clock slew at register pins, TT                  60 ps
    ===============================================  ==============================
+
+The 25 ps bound holds the mean over every register of the hierarchy within
+a few ps of the top's own, from which the port budgets count, so the flat
+timing judges the port paths too. A chain stage adds about 27 ps at SS, so a
+tile lands within 14 ps of the target.

@@ -193,5 +193,5 @@ reason = "bits above 15 are the ID register's block code or unused, and these ar
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_2_1817", "scan_lockup_3_1835"]
+names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the s_axil_aclk tree to the clk tree (specification, section 10)"
