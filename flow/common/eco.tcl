@@ -286,6 +286,34 @@ proc back_off_swaps {swaps setup_margin hold_margin} {
   return $kept
 }
 
+# A later pass takes up the slack that the back-off of the pass before it
+# gave back. A cell swapped in two passes is listed once, from its master
+# in the closed database to its last.
+proc recover_in_passes {block leakage kept setup_margin hold_margin passes} {
+  set first [dict create]
+  set last [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set candidates [swap_candidates $block $leakage $kept]
+    set swaps [recover_vt $candidates $setup_margin $hold_margin]
+    set swaps [back_off_swaps $swaps $setup_margin $hold_margin]
+    puts "eco: pass $pass, [llength $candidates] candidates, [llength $swaps] swaps kept"
+    foreach swap $swaps {
+      lassign $swap name from to cell
+      if {![dict exists $first $name]} {
+        dict set first $name $from
+      }
+      dict set last $name [list $to $cell]
+    }
+    if {![llength $swaps]} break
+  }
+  set merged {}
+  dict for {name from} $first {
+    lassign [dict get $last $name] to cell
+    lappend merged [list $name $from $to $cell]
+  }
+  return $merged
+}
+
 # ---------------------------------------------------------------------------
 # Swap lists
 # ---------------------------------------------------------------------------

@@ -41,13 +41,10 @@ set leakage_start [total_leakage $block $leakage]
 
 # Cells that a failed check of an earlier round named keep their masters
 set kept [read_kept_cells $build/kept.txt]
-set candidates [swap_candidates $block $leakage $kept]
-puts "eco: [llength $candidates] candidates, [dict size $kept] cells kept by earlier checks"
+puts "eco: [dict size $kept] cells kept by earlier checks"
 
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set swaps [recover_vt $candidates $setup_margin $hold_margin]
-set swaps [back_off_swaps $swaps $setup_margin $hold_margin]
+set swaps [recover_in_passes $block $leakage $kept $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+             $::env(ECO_PASSES)]
 write_swaps $build/swaps.tsv $swaps $leakage
 report_swaps $swaps
 report_scene_slack swapped
