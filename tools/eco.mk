@@ -9,10 +9,11 @@ TILE_ECO_VIEWS = $(TILE_ECO)/views
 TILE_SHIFT_SDC ?= constraints/dmr_tile.shift.sdc
 TOP_SHIFT_SDC  ?= constraints/souris_dmr.shift.sdc
 
-# Slack that a swap must leave at every scene, and that the fresh check of
-# each corner must find; rounds of back-off before the stage gives up
+# Slack that a swap must leave at every scene, passes of swaps in one
+# session, and rounds of fresh checks and back-off before the stage gives up
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 5
+ECO_PASSES       ?= 3
 ECO_ROUNDS       ?= 3
 ECO_CORNERS       = slow typical fast
 
@@ -49,7 +50,8 @@ eco_rounds = rm -f $(1)/kept.txt; \
              for round in $$(seq $(ECO_ROUNDS)); do \
                echo "laypnr $(2) (round $$round)"; \
                $(call eco_session,$(1)/eco.log,$(2),BUILD_DIR=$(abspath $(1)) \
-                 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(3)); \
+                 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+                 ECO_PASSES=$(ECO_PASSES) $(3)); \
                $(call eco_checks,$(1),after,$(abspath $(1)/eco.odb),$(abspath $(1)/eco.spef),$(abspath $(1)/swaps.tsv),$(4)); \
                cat $(1)/after_*.backoff >> $(1)/kept.txt; \
                if ! grep -q . $(1)/after_*.backoff; then break; fi; \
