@@ -338,16 +338,45 @@ dict for {net pins} $early {
 puts "clocks: $index buffers delay [llength [concat {*}[dict values $early]]] early port registers"
 estimate_parasitics -placement
 
+# Port registers over 12 ps late move up to the net that feeds their leaf
+# buffer, one stage earlier, where their data has 40 ps to spare; the
+# stream input's registers, no longer behind gates, came 48 ps late on the
+# west end's deep leaves, and moving the output stage's too cost 50 ps on
+# m_axis_tready. Registers behind a clock gate stay, since its input is the
+# ungated clock.
+set latencies [register_latencies clk slow]
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set moved 0
+dict for {pin time} $latencies {
+  set name [get_full_name [$pin instance]]
+  if {$time - $mean <= 12 || ![dict exists $port_cells $name]} {
+    continue
+  }
+  set data [get_pins -quiet [get_full_name [$pin instance]]/D]
+  if {[llength $data] != 1 || [get_property $data slack_max] < 40} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  incr moved
+}
+puts "clocks: $moved late port registers moved up one stage"
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------------------
 # Tile clock pins
 # ---------------------------------------------------------------------------
 
-# Each tile's clock pin hangs on its column's tap or on the branch above it,
-# whichever brings its registers, at the mean latency of the tile's own
-# extracted view, nearer the top's registers' mean at both corners. On the
-# taps alone the tiles came up to 26 ps late at SS, and a buffer below the
-# tap adds about 50 ps, too coarse a step. The tiles' LVT trees scale less
-# from SS to FF than the top's RVT tree, so the worse corner decides.
+# Each tile's clock pin hangs on its column's tap. With the tiles' own mean
+# latency the taps bring every tile within 25 ps of the top's registers.
+# Chains below the tap were too coarse (a BUFx4 stage adds about 50 ps), and
+# a pin on the branch above the tap came 46 ps early once routed.
 foreach corner {slow fast} {
   set source [open $views/dmr_tile_$corner.latency]
   if {![regexp {mean_ps ([0-9.]+)} [read $source] whole tile_latency($corner)]} {
@@ -364,57 +393,11 @@ proc pin_arrival {pin corner} {
   return $late
 }
 
-# Tile registers against the top's, late positive, at each corner
-proc tile_offsets {tile} {
-  global tile_latency
-  estimate_parasitics -placement
-  set offsets {}
-  foreach corner {slow fast} {
-    lappend offsets [expr {[pin_arrival $tile/clk $corner] + $tile_latency($corner) - [mean_latency clk $corner]}]
-  }
-  return $offsets
-}
-
-proc worst_offset {offsets} {
-  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
-}
-
-# The branch nets are held, so the pins go on and off them by hand
-proc hang_pin {iterm net} {
-  set held [get_nets [$net getName]]
-  unset_dont_touch $held
-  $iterm connect $net
-  set_dont_touch $held
-}
-
-proc unhang_pin {iterm} {
-  set held [get_nets [[$iterm getNet] getName]]
-  unset_dont_touch $held
-  $iterm disconnect
-  set_dont_touch $held
-}
-
 foreach iterm $tile_pins {
-  set tile [[$iterm getInst] getName]
   set column [lsearch -exact $tap_x [format %.3f [lindex [centre_of [$iterm getBBox]] 0]]]
-  set tap [lindex $tap_nets $column]
-  set branch [lindex [list $west_net $west_net $east_net $east_net] $column]
-
-  hang_pin $iterm $branch
-  set branch_offsets [tile_offsets $tile]
-  unhang_pin $iterm
-  $iterm connect $tap
-  set offsets [tile_offsets $tile]
-  set source tap
-  if {[worst_offset $branch_offsets] < [worst_offset $offsets]} {
-    $iterm disconnect
-    hang_pin $iterm $branch
-    set offsets $branch_offsets
-    set source branch
-  }
-  puts [format "clocks: %s on the %s of column %d, registers %+.1f ps at SS and %+.1f ps at FF from the top's mean" \
-          $tile $source $column {*}$offsets]
+  $iterm connect [lindex $tap_nets $column]
 }
+estimate_parasitics -placement
 
 # The AXI4-Lite tree is a few levels deep, against the trunk and taps of
 # clk. A chain of buffers at its root, in the east end of the spine above
