@@ -69,8 +69,8 @@ early: $(foreach level,$(LEVELS),$(filter %.v,$(EARLY_INPUT_$(level))))
 # ---------------------------------------------------------------------------
 
 HELP_TARGETS += signoff handoff
-HELP_signoff = build both levels to GDS, run the sign-off of each and the own checks
-HELP_handoff = collect the hand-off views of both levels into build/handoff
+HELP_signoff = build both levels to GDS with the Vt ECO, sign off each level before and after it, run the own checks
+HELP_handoff = collect the post-ECO hand-off views of both levels into build/handoff
 
 SIGNOFF_OUT = $(BUILD)/signoff
 HANDOFF     = $(BUILD)/handoff
@@ -79,29 +79,31 @@ HANDOFF     = $(BUILD)/handoff
 # tile's verdict. Every step runs, and the target fails if any failed.
 .PHONY: signoff handoff
 signoff:
-	@$(MAKE) --no-print-directory gds-tile views-tile gds-top handoff
+	@$(MAKE) --no-print-directory gds-tile views-tile gds-top eco-tile eco-top handoff
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(LEVELS:%=%_eco); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	for check in scan-shift-tile scan-shift-top xreset flat-timing vt-check floorplan-check slack-check; do \
+	for check in scan-shift-tile scan-shift-top xreset flat-timing ir-top vt-check floorplan-check slack-check; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-HANDOFF_TILE = $(TILE_LAYOUT)/final.gds $(TILE_LAYOUT)/final.v $(TILE_LAYOUT)/final.spef \
-               $(TILE_VIEW_FILES) constraints/dmr_tile.func.sdc constraints/dmr_tile.shift.sdc
-HANDOFF_TOP  = $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef \
+# Hand-off views: the post-ECO layouts of both levels, with the tile's views
+# written from its post-ECO database, one session a corner
+HANDOFF_TILE = $(TILE_ECO)/eco.gds $(TILE_ECO)/eco.v $(TILE_ECO)/eco.spef $(TILE_ECO)/swaps.tsv \
+               $(TILE_ECO_VIEW_FILES) constraints/dmr_tile.func.sdc constraints/dmr_tile.shift.sdc
+HANDOFF_TOP  = $(TOP_ECO)/eco.gds $(TOP_ECO)/eco.v $(TOP_ECO)/eco.spef $(TOP_ECO)/swaps.tsv \
                constraints/souris_dmr.func.sdc constraints/souris_dmr.shift.sdc
 
 handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	@mkdir -p $(HANDOFF)/dmr_tile $(HANDOFF)/souris_dmr
 	@for file in $(HANDOFF_TILE); do \
-	  name=$$(basename $$file); cp $$file $(HANDOFF)/dmr_tile/$${name/final/dmr_tile}; \
+	  name=$$(basename $$file); cp $$file $(HANDOFF)/dmr_tile/$${name/eco/dmr_tile}; \
 	done
 	@for file in $(HANDOFF_TOP); do \
-	  name=$$(basename $$file); cp $$file $(HANDOFF)/souris_dmr/$${name/final/souris_dmr}; \
+	  name=$$(basename $$file); cp $$file $(HANDOFF)/souris_dmr/$${name/eco/souris_dmr}; \
 	done
 	@ls $(HANDOFF)/dmr_tile $(HANDOFF)/souris_dmr
 

@@ -131,9 +131,10 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # The tile after its own recovery
 [[macro]]
-name = "dmr_tile"
-lef  = "$build/dmr_tile/eco/views/dmr_tile.lef"
-gds  = "$build/dmr_tile/eco/eco.gds"
+name   = "dmr_tile"
+lef    = "$build/dmr_tile/eco/views/dmr_tile.lef"
+gds    = "$build/dmr_tile/eco/eco.gds"
+report = "$build/signoff/dmr_tile_eco/report.json"
 
 [macro.lib]
 slow    = "$build/dmr_tile/eco/views/dmr_tile_slow.lib"
