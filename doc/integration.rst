@@ -10,68 +10,128 @@ Souris-DMR integration notes
 ========
 
 Souris-DMR is placed once, in the raw pipe of the ISP, between the fetch unit
-to the west and the demosaic to the east. It is a hardened block of about
-308,000 placed cells and 17 SRAM macros in ASAP7, with a core clock of
-1.40 GHz. The top ``souris_dmr`` holds the line buffers, the feeder, the
-confidence store and the register file in an SRAM spine that runs west to east
-across the middle, with four tiles of ``dmr_tile`` above it and four below.
-The outline is a 2:1 rectangle of 421.2 um by 210.6 um, derived from the
-synthesized areas (specification, section 11). It is fixed at RTL freeze. The ports and registers are specified in Souris-DMR ports and
-registers.
+to the west and the demosaic to the east. It is a hardened block in ASAP7
+with a core clock of 1.40 GHz and 17 SRAM macros. The top ``souris_dmr``
+holds the line buffers, the feeder, the confidence store and the register
+file in an SRAM spine that runs west to east across the middle. Four tiles
+of ``dmr_tile`` stand in a row above the spine and four below it. Each tile
+holds 36,322 placed cells after its Vt-recovery ECO (run R10), and the top
+holds 34,178 of its own after routing (run R13), so the block has about
+325,000 placed cells. The ports and registers are specified in Souris-DMR
+ports and registers.
+
+The outline was fixed from the synthesized areas (Souris-DMR moire detector
+and corrector, section 11), and its figures are listed below. They were
+read from the routed top's DEF and the tile's abstract.
+
+.. table:: Outline
+
+   ============  ==========  ===========  ============================================
+   Item          Width (um)  Height (um)  Position (um)
+   ============  ==========  ===========  ============================================
+   Die           414.72      207.36       Origin at (0, 0)
+   Spine         414.72      50.22        y from 78.03 to 128.25
+   Tile          98.93       75.06        Columns at x 3.79, 106.51, 209.28 and 312.00
+   ============  ==========  ===========  ============================================
+
+Column j holds ``u_tile_j`` above the spine and ``u_tile_(j+4)`` below it.
+The upper row stands on the spine's top edge in orientation R0. The lower
+row stands under the spine, mirrored about the x axis, so every tile
+presents its pin edge to the spine. The channels are 3.8 um wide between
+tiles and at the west and east edges, 2.97 um at the south edge and
+4.05 um at the north edge. The 16 line-buffer macros stand in one row in the
+spine from x = 38.0 um to 338.7 um, and the two-port macro stands at the
+east end.
 
 2. Clocks
 =========
 
 The block has two clock ports, listed below. Both clocks are created on their
-ports and timed together.
+ports and timed together, and both ports are driven by a BUFx4_ASAP7_75t_R
+in the constraints.
 
 .. table:: Clocks
 
-   =================  ===========  ===========  ===================================
+   =================  ===========  ===========  =======================================
    Port               ``func``     ``shift``    Source
-   =================  ===========  ===========  ===================================
+   =================  ===========  ===========  =======================================
    ``clk``            714 ps       10 ns        Core clock of the raw pipe
    ``s_axil_aclk``    1,428 ps     10 ns        ``clk`` divided by 2 outside the block
-   =================  ===========  ===========  ===================================
+   =================  ===========  ===========  =======================================
 
-The rising edges of ``s_axil_aclk`` must coincide with every other rising edge
-of ``clk`` at the ports. The crossing between the two is synchronous and has
-no synchronizer, so the chip must keep the two clock ports in phase. The skew
-between them must not exceed 20 ps, the specification's limit. This allowance
-is added to the uncertainty of every path between the two clocks, for setup
-and hold and in both directions, which gives 45 ps for setup and 28 ps for
-hold on those paths against 25 ps and 8 ps elsewhere. In the ``shift`` mode
-both ports must carry 100 MHz.
+The rising edges of ``s_axil_aclk`` must coincide with every other rising
+edge of ``clk`` at the ports. The crossing between the two clocks is
+synchronous and has no synchronizer, so the chip must keep the two clock
+ports in phase. The skew between them must not exceed 20 ps, the
+specification's limit. This allowance is added to the uncertainty of every
+path between the two clocks, for setup and hold and in both directions,
+which gives 45 ps for setup and 28 ps for hold on those paths against
+25 ps and 8 ps elsewhere. In the ``shift`` mode the tester drives both ports
+at 100 MHz, in phase.
 
-Inside the block, ``clk`` enters at the south centre and runs as a trunk along
-the spine, with a tap under each tile column. The tree is balanced to the tile
-clock pins from the insertion delay of the tile's timing view.
-``s_axil_aclk`` has a small tree at the east end, balanced against the ``clk``
-taps at the shadow registers.
+``clk`` enters on M7 at the south centre and feeds a trunk along the middle
+of the spine. The trunk has a root at the die centre, a west and an east
+branch that feed two taps each, and a tap under each tile column. Both tile
+clock pins of a column hang on that column's tap. The tree below the taps clocks the
+top's registers, and every SRAM clock pin has a buffer of its own beside
+the leaf buffer of the registers nearest to it. ``s_axil_aclk`` has a small
+tree at the east end, behind a chain of 7 delay buffers at its root that
+brings its registers to the mean arrival of ``clk`` at SS (run R13).
+
+Inside a tile, the registers follow the tile's clock pin by the insertion
+delay of its own tree. The tile's latency files give the figures below for
+its 6,638 registers, with a 40 ps edge at the pin. The files of the tile
+after its ECO read the same within 0.1 ps.
+
+.. table:: Tile register latency behind the tile clock pin
+
+   ======  =========  ==================
+   Corner  Mean (ps)  Range (ps)
+   ======  =========  ==================
+   SS      164.7      154.4 to 170.5
+   TT      123.4      116.4 to 127.9
+   FF      99.8       95.0 to 103.7
+   ======  =========  ==================
+
+The clock structure is held to the targets below at each corner and mode,
+by flat timing of the top with its eight tiles.
+
+.. table:: Clock targets
+
+   ===============================================  ==============================
+   Item                                             Target
+   ===============================================  ==============================
+   Mean arrival of each tile's registers            Within 25 ps of the top's
+                                                    registers
+   Mean arrival of the SRAM clock pins              Within 25 ps of the top's
+                                                    registers
+   Latest clock pin of the block                    600 ps
+   Registers on port paths, either level            Within 30 ps of the mean
+   Clock slew at register pins, TT                  60 ps
+   ===============================================  ==============================
 
 3. Resets
 =========
 
 Both resets are synchronous and active low, and each must be driven
-synchronously to its own clock. The clocks must run while a reset is asserted.
-The two are independent, and either can be asserted alone, in mid-traffic,
-or together with the other, in any order. Their minimum lengths and
-distribution are listed below.
+synchronously to its own clock. The clocks must run while a reset is
+asserted. The two resets are independent, and either can be asserted
+alone, in mid-traffic, or together with the other, in any order. Their
+minimum lengths are listed below.
 
 .. table:: Resets
 
-   ====================  ===============  ==========================  =================================
-   Port                  Domain           Minimum length              Distribution inside the block
-   ====================  ===============  ==========================  =================================
-   ``rst_n``             ``clk``          2 cycles of ``clk``         2 registers at the top, 1 more
-                                                                      in each tile
-   ``s_axil_aresetn``    ``s_axil_aclk``  1 cycle of ``s_axil_aclk``  None, used directly
-   ====================  ===============  ==========================  =================================
+   ====================  ===============  ==========================
+   Port                  Domain           Minimum length
+   ====================  ===============  ==========================
+   ``rst_n``             ``clk``          2 cycles of ``clk``
+   ``s_axil_aresetn``    ``s_axil_aclk``  1 cycle of ``s_axil_aclk``
+   ====================  ===============  ==========================
 
-``rst_n`` leaves the registers as they are, and ``s_axil_aresetn`` leaves the
-stream running. The port values during each
-reset and the outcome of a reset in mid-transaction are given in Souris-DMR
-ports and registers, sections 4 and 5.
+``rst_n`` leaves the registers as they are, and ``s_axil_aresetn`` leaves
+the stream running. The port values during each reset and the outcome of a
+reset in mid-transaction are given in Souris-DMR ports and registers,
+sections 4 and 5.
 
 4. Stream neighbours and port budgets
 =====================================
@@ -79,156 +139,356 @@ ports and registers, sections 4 and 5.
 The fetch unit abuts the west edge and drives ``s_axis_*``. The demosaic sits
 across a channel on the east edge and takes ``m_axis_*``. It shares line
 timing with the rest of the raw pipe, which is why the latency limit of 24
-clocks is fixed. The external delay of each interface is the time that the
-chip takes outside the block, as an input delay for the inputs and an output
-delay for the outputs. The budgets below are the specification's.
+clocks is fixed. The external delay of each port is the time that the chip
+takes outside the block, as an input delay for the inputs and an output
+delay for the outputs. The budgets in the functional mode are listed below.
+Those of the stream and AXI4-Lite ports are the specification's.
 
-.. table:: Port budgets in the func mode
+.. table:: Port budgets, drivers and loads in the ``func`` mode
 
-   ==============  =====  =============  ===================  =====  ===========
-   Ports           Edge   External       Driver               Load   Block share
-   ==============  =====  =============  ===================  =====  ===========
-   ``s_axis_*``    West   0 to 290 ps    BUFx2_ASAP7_75t_R    4 fF   399 ps
-   ``m_axis_*``    East   0 to 360 ps    BUFx4_ASAP7_75t_R    10 fF  329 ps
-   ``s_axil_*``    South  0 to 715 ps    BUFx4_ASAP7_75t_R    10 fF  688 ps
-   ==============  =====  =============  ===================  =====  ===========
+   ==================================  =====  ========  ===================  =====  ===========
+   Ports                               Edge   External  Driver               Load   Block share
+   ==================================  =====  ========  ===================  =====  ===========
+   ``s_axis_*``                        West   290 ps    BUFx2_ASAP7_75t_R    4 fF   399 ps
+   ``m_axis_*``                        East   360 ps    BUFx4_ASAP7_75t_R    10 fF  329 ps
+   ``s_axil_*``                        South  715 ps    BUFx4_ASAP7_75t_R    10 fF  688 ps
+   ``rst_n``                           South  357 ps    BUFx2_ASAP7_75t_R    --     332 ps
+   ``scan_en`` and ``scan_in``         South  200 ps    BUFx2_ASAP7_75t_R    --     489 ps
+   ``scan_out``                        South  100 ps    --                   10 fF  589 ps
+   ==================================  =====  ========  ===================  =====  ===========
 
 The driver is the cell assumed to drive each input, and the load is the
-capacitance on each output. The block share is what remains of the period for
-the path inside the block, before the setup time of its capturing register,
-once the largest external delay and the setup uncertainty of 25 ps are taken.
-The smallest external delay is 0, so the block meets hold with no delay
-outside it. ``s_axis_tready`` and every other output
-come from registers, so no path runs through the block from an input port to
-an output port. The specification gives no external delay for ``rst_n`` or
-for the scan ports.
+capacitance on each output. The external delay given is the largest. The
+smallest is 0 on every port, so the block meets hold with no delay outside
+it. The block share is what remains of the period for the path inside the
+block, before the setup time of its capturing register, once the largest
+external delay and the setup uncertainty of 25 ps are taken. ``rst_n``
+comes from the chip's reset register on ``clk`` and feeds only the first
+register of its distribution. The scan ports carry no data in this mode.
+``s_axis_tready`` and every other output come from registers, so no path
+runs through the block from an input port to an output port.
+
+The external delays count from the clock edge at the block's registers,
+taken at the register nearest their mean arrival, and not from the clock
+port. The chip must therefore clock the neighbours' registers at that
+arrival, or take the difference out of their budgets.
+
+In the ``shift`` mode every functional port keeps its functional budget.
+The tester drives ``rst_n``, ``scan_en`` and ``scan_in`` up to 3 ns after
+the edge and strobes ``scan_out`` 3 ns before the next one, which leaves
+7 ns inside the block.
 
 5. Pins
 =======
 
-The pins are placed by edge as listed below. The north edge has none. Their
-positions along each edge are given by the block's LEF.
+The block has 513 signal pins and its two supply pins. The signal pins are
+placed by edge and layer as counted below from the routed top's DEF. The
+north edge has none.
 
-.. table:: Pins by edge
+.. table:: Signal pins by edge and layer
 
-   ======  ===========================================  ====
-   Edge    Ports                                        Pins
-   ======  ===========================================  ====
-   West    ``s_axis_*``                                 133
-   East    ``m_axis_*``                                 133
-   South   ``clk`` and ``rst_n``, at the centre         2
-   South   ``s_axil_*``                                 108
-   South   ``scan_en``, ``scan_in``, ``scan_out``       137
-   Total                                                513
-   ======  ===========================================  ====
+   ======  ===  ===  ===  =====
+   Edge    M4   M6   M7   Total
+   ======  ===  ===  ===  =====
+   West    84   49   --   133
+   East    76   57   --   133
+   South   --   --   247  247
+   North   --   --   --   0
+   Total   160  106  247  513
+   ======  ===  ===  ===  =====
+
+Each port group occupies one range of its edge, listed below by the centre
+of its outermost pins. The stream pins stay within the spine, and the south
+pins reach the spine over the lower tiles on M7.
+
+.. table:: Pin ranges by port group
+
+   ==================================================  =====  ====  ==================
+   Ports                                               Edge   Pins  Range (um)
+   ==================================================  =====  ====  ==================
+   ``s_axis_*``                                        West   133   y 79.06 to 126.30
+   ``m_axis_*``                                        East   133   y 87.04 to 121.31
+   ``scan_in`` and ``scan_out`` of column 0            South  34    x 3.79 to 53.20
+   ``scan_in`` and ``scan_out`` of column 1            South  34    x 106.58 to 126.03
+   ``clk``, ``rst_n`` and ``scan_en``                  South  3     x 208.59 to 208.85
+   ``scan_in`` and ``scan_out`` of column 2            South  34    x 209.36 to 217.55
+   ``scan_in`` and ``scan_out`` of column 3            South  34    x 312.02 to 320.34
+   ``s_axil_*``, with ``s_axil_aclk``                  South  108   x 361.55 to 410.83
+   ==================================================  =====  ====  ==================
+
+The scan pins of column j stand under the west half of that column and
+carry the top's chain j and the chains of ``u_tile_j`` and ``u_tile_(j+4)``
+(section 8). The AXI4-Lite pins stand under the east half of column 3,
+near the register file.
+
+The supply pins are the M9 straps of the top's grid, 19 of each net over the
+whole height of the die, 3.2 um wide. The ``VSS`` straps are centred at
+x = 5.4 um and every 21.6 um after it, and the ``VDD`` straps 10.8 um east
+of them. Both pins also carry short shapes on M1, M2, M6 and M8 at the west
+and east edges, where the straps of those layers end.
 
 6. Layers
 =========
 
-The block uses every metal layer of the kit, so chip signals are routed around
-it. The use of each layer by each level is listed below.
+The block's signals are routed on M1 to M7, and M8 and M9 carry its power
+mesh over the whole die. Chip signals are therefore routed around the block.
+The use of each layer by each level is listed below.
 
 .. table:: Layers
 
-   =====  ==============  ==============================================================
+   =====  ==============  ================================================================
    Level  Signal layers   Power
-   =====  ==============  ==============================================================
-   Tile   M1 to M6        M1 rails, M5 straps, M6 straps outside the band, pins on M6
-   Top    M1 to M7        M8 and M9 mesh, stacked down through M7 to the tile power pins
-   =====  ==============  ==============================================================
+   =====  ==============  ================================================================
+   Tile   M1 to M6        M1 and M2 rails, M5 straps, M6 straps that are the tile's
+                          supply pins
+   Top    M1 to M7        M1 and M2 rails, M5 and M6 straps in the spine, M7, M8 and M9
+                          over the whole die
+   =====  ==============  ================================================================
 
-One third of the M6 tracks of each tile is left to the top, as a band along
-the tile's spine edge, because the 768-bit column fan-out from the spine does
-not fit in the spine alone. The M5 straps under the band are widened, because
-the rows there are fed from one side only. The south pins reach the spine over
-the lower tiles on M7.
+The tile's abstract blocks the layers listed below, measured from its pin
+edge, which faces the spine. It has 228 signal pins, all on M5 at the pin
+edge between x = 2.1 um and 96.0 um.
+
+.. table:: Blockages of the tile abstract
+
+   =============  =============================================  ================================
+   Layer          Blocked                                        Open to the top
+   =============  =============================================  ================================
+   M1 to M4       The whole outline                              Nothing
+   M5             All but a strip of 0.15 um at the pin edge     The pin strip
+   M6             From 25.02 um to the far edge                  A band 25.02 um deep at the
+                                                                 pin edge
+   M7 to M9       Nothing                                        The whole outline
+   =============  =============================================  ================================
+
+The M6 band is the third of the tile's M6 tracks (391 of 1,172) left to the
+top, because the 768-bit column fan-out from the spine does not fit in the
+spine alone. The top's buses over the tiles run in it. The tile's own M6
+supply straps cross the band too, three of ``VSS`` and two of ``VDD``, and
+take 6% of its tracks. The top keeps its own M6 straps inside the spine, so
+it puts no power on M6 over the bands.
 
 7. Power
 ========
 
-The SRAM power figures are the specification's estimates, listed below.
-Logic power has not been estimated yet. It will come from the activity of the
-testbench's workload run, which has not run yet.
+The top's grid is listed below. Each layer's two nets alternate at half its
+pitch per net. M7 crosses every tile and meets the tile's M6 supply pins
+through V6 arrays, and the M8 and M9 mesh feeds M7 from the bumps.
 
-.. table:: SRAM power estimates
+.. table:: Top power grid
 
-   ======================  =====  ===========  =========
-   Macro                   Count  Each         Total
-   ======================  =====  ===========  =========
-   ``fakeram_256x64``      8      1.5 mW       12.0 mW
-   ``fakeram7_256x32``     8      0.9 mW       7.2 mW
-   ``fakeregfile_128x64``  1      1.0 mW       1.0 mW
-   Total                   17                  20.2 mW
-   ======================  =====  ===========  =========
+   =====  ==========  ==============  ==================================================
+   Layer  Width (um)  Pitch per net   Extent
+   =====  ==========  ==============  ==================================================
+   M1     0.018       0.54 um         Spine rows
+   M2     0.018       0.54 um         Spine rows
+   M5     0.12        2.7 um          Spine, and over each SRAM to its M4 supply pins
+   M6     0.288       5.4 um          Spine only
+   M7     0.544       10.8 um         Whole die
+   M8     1.6         10.8 um         Whole die
+   M9     3.2         21.6 um         Whole die, as the supply pins
+   =====  ==========  ==============  ==================================================
 
-Static IR drop is limited to 3% of the supply on each rail, measured from the
-feed points of the M8 and M9 mesh to the cells. The drops of the two levels
-add, so the budget is split between them as listed below.
+The tile's grid has M1 and M2 rails, M5 straps of 0.6 um at 5.4 um per net
+and M6 straps of 0.288 um at 10.8 um per net, which are its supply pins,
+seven of each net across its whole width.
+
+The drop analysis takes its supply from bumps, with the sources listed
+below. They stand in ``signoff/souris_dmr.bumps.toml``, which
+``flow/top/bumps.py`` writes from the top's DEF.
+
+.. table:: Supply sources assumed by the drop analysis
+
+   ===============================  =================================================
+   Item                             Value
+   ===============================  =================================================
+   Bump pitch                       43.2 um in both directions, for each rail
+   Row offset between the rails     Half a pitch (21.6 um)
+   First row                        y = 20.0 um for ``VDD``, 41.6 um for ``VSS``
+   Columns                          Every second M9 strap of the rail
+   Pad                              16 um wide, over one M9 strap of its rail
+   Feed points                      3 a bump, at the pad centre and 6 um either
+                                    side of it along the strap
+   Bumps                            50 of ``VDD`` (5 rows), 40 of ``VSS`` (4 rows)
+   Feed points in all               150 of ``VDD``, 120 of ``VSS``
+   ===============================  =================================================
+
+The bumps are taken as ideal sources. The chip must therefore place supply
+bumps on the block's M9 straps at these positions, or the drop must be
+computed again with the chip's own. Any drop in the chip's bumps, package
+and supply comes on top of the block's 3%.
+
+Static IR drop is limited to 3% of the supply on each rail, measured from
+the bumps to the cells. The drops of the two levels add, so the budget is
+split between them as listed below with the figures read so far.
 
 .. table:: Static IR-drop budget per rail
 
-   =====  ======  ===========================================
-   Level  Share   Path
-   =====  ======  ===========================================
-   Top    2.25%   Mesh feed points to the tile power pins and the spine's cells
-                  and macros
-   Tile   0.75%   Tile power pins to the tile's cells
-   =====  ======  ===========================================
+   =====  ======  ======================================  =============================================
+   Level  Share   Path                                    Figure
+   =====  ======  ======================================  =============================================
+   Top    2.25%   Bumps to the tile supply pins and to    Trial on the placed DEF of this floorplan,
+                  the spine's cells and macros            ``VDD`` 1.87% and ``VSS`` 1.51% (run R11),
+                                                          estimate
+   Tile   0.75%   Tile supply pins to the tile's cells    ``VDD`` 0.58% (run R08)
+   =====  ======  ======================================  =============================================
 
-The specification does not yet give the bump pitch that feeds the mesh.
-Neither drop has been computed yet.
+The top's trial rests on the SRAM estimates and on the tile's abstract, with
+each tile's current spread over its M6 supply pins, and a third of the top's
+cells lacked a power figure in that run. The drop of the routed top has not
+been computed with the project's own check yet. The sign-off's drop check
+draws each tile and each SRAM as one node at its centre, which the project
+lists as an open fault of the command.
 
-8. Scan
-=======
+The power figures behind the drop analysis are listed below, with the
+tile's after its ECO. All are at TT.
 
-The block has 68 scan chains on the south edge, 4 at the top and 8 in each
-tile, numbered as in Souris-DMR ports and registers, section 6. Every flop is
-a scan flop, every clock gate is an integrated gate whose test enable is
-``scan_en``, and a chain that crosses from one clock tree to the other has a
-lockup latch. ``scan_en`` must be 0 in the functional mode and 1 in the
-``shift`` mode, in which both clocks run at 100 MHz. Scan is inserted after
-the floorplan, and the chain lengths are not known before then.
+.. table:: Power at TT
 
-9. Vt mix
-=========
+   ====================================  ==========  ====================================
+   Load                                  Power       Source
+   ====================================  ==========  ====================================
+   Tile, on the sign-off workload        35.0 mW     Run R08, each of eight
+   Tile after its ECO                    34.65 mW    Run R10, each of eight
+   ``fakeram_256x64``                    1.5 mW      Specification's estimate, each of 8
+   ``fakeram7_256x32``                   0.9 mW      Specification's estimate, each of 8
+   ``fakeregfile_128x64``                1.0 mW      Specification's estimate
+   Top's own cells                       25.65 mW    Run R11, on the layout of run R09
+   ====================================  ==========  ====================================
 
-The block is closed first and then brought to the Vt mix of the product by an
-ECO on the frozen database. The targets are listed below and apply to every
-level.
+With the closed tiles the block draws about 326 mW, 465.6 mA at 0.7 V
+(run R11). That total is an estimate, because it rests on the SRAM
+estimates and on a top's layout before the present outline.
+
+8. Scan and reset hook-up
+=========================
+
+The block has 68 scan chains, 4 at the top and 8 in each tile, numbered as
+in Souris-DMR ports and registers, section 6. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and chains 4+8k to 11+8k belong to tile
+k. Every flop is a scan flop, every clock gate is an integrated gate whose
+test enable is ``scan_en``, and a chain that crosses from one clock tree
+to the other has a lockup latch. The present layout has one, in chain 3,
+which also carries the 62 registers of ``s_axil_aclk``. Scan insertion of
+this layout gave 829 or 830 flops in each tile chain and 1,857 or 1,858
+in each of the top's chains. ``scan_en`` must be 0 in the functional mode
+and 1 in the ``shift`` mode.
+
+``scan_en`` enters at the south centre beside ``clk`` and ``rst_n``. One
+buffer, where its wire enters the spine, drives the whole scan enable tree,
+which has four BUFx12f_ASAP7_75t_R a level above its leaves. Every scan
+input meets one buffer before it reaches a tile pin.
+
+``rst_n`` passes two registers at the top and one more in each tile.
+``s_axil_aresetn`` enters with the AXI4-Lite pins and is used directly by
+the register file.
+
+9. Vt mix and the Vt-recovery ECO
+=================================
+
+The product's Vt mix is reached by an ECO on the closed databases, once each
+level has closed. The targets are listed below and apply to the tile and to
+the top.
 
 .. table:: Vt targets
 
    ==========================  ===============================================
    Target                      Stage
    ==========================  ===============================================
-   SLVT at most 32% of cells   Every stage of the flow, in each tile and at the top
-   RVT at least 35% of cells   After the Vt-recovery ECO, in each tile and at
-                               the top
+   SLVT at most 32% of cells   Every stage of the flow
+   RVT at least 35% of cells   After the Vt-recovery ECO
    ==========================  ===============================================
 
-The Vt shares and the leakage at TT are reported per level before and after
-the ECO, with no setup or hold violation at any corner. Neither has been
-measured yet.
+The ECO swaps LVT and SLVT logic cells for their RVT twins, or SLVT cells for
+their LVT twins, of the same function, size and pins. No cell moves, no net
+is routed again, and the clock tree buffers and clock gates keep their
+masters. A swap is kept only where setup keeps 5 ps at every corner and
+mode and hold keeps 5 ps or gets no worse. Each corner is then timed again
+alone, and the swaps on any path under 3 ps go back. The sign-off of each
+level after its ECO holds the ports, logic, placement, clock tree, pins,
+outline and every metal and via layer of the closed database, so the pin
+map and the abstracts of sections 5 and 6 hold after the ECO too.
+
+The tile's ECO (run R10) kept 5,386 swaps. Its figures are listed below.
+
+.. table:: Tile before and after its ECO (run R10)
+
+   ====================================  ===============  ===============
+   Figure                                Closed tile      After the ECO
+   ====================================  ===============  ===============
+   RVT, LVT, SLVT by count (%)           69.6, 24.8, 5.6  82.7, 15.5, 1.7
+   Leakage, Liberty sum, TT              53.56 uW         30.44 uW
+   Leakage, sign-off power check, TT     38.7 uW          21.5 uW
+   Worst setup, ``func``, SS, sign-off   +12.3 ps         +6.9 ps
+   Worst hold, ``func``, FF, sign-off    +9.5 ps          +10.0 ps
+   ====================================  ===============  ===============
+
+Every sign-off check that ran on the tile after its ECO passed, and its
+leakage was held to the closed tile's. The top's ECO on the present layout
+has not run. Its Vt shares, leakage and timing will be given in the run
+record of the top's ECO when it runs.
 
 10. Hand-off views
 ==================
 
-The block is handed over as the views listed below, together with the
-Vt-recovery ECO and its reports. Timing is signed off at SS (0.63 V, 100 C),
-with hold also at FF, 5% OCV and a 10% derate on the typical-only SRAM views,
-so figures that rest on those views are estimates.
+``make handoff`` collects the views listed below into ``build/handoff``,
+one folder a level, each from its source stage. Every layout view is taken
+after the Vt-recovery ECO. Timing is signed off at SS (0.63 V, 100 C), with
+hold also at FF, 5% OCV and a 10% derate on the typical-only SRAM views, so
+figures that rest on those views are estimates.
 
 .. table:: Hand-off views
 
-   ===========  ==========================================================
-   View         Contents
-   ===========  ==========================================================
-   GDS          Top layout with the eight tiles merged
-   LEF          Abstract of the top for chip placement, and of the tile
-   Liberty      Timing view of the top at SS, TT and FF
-   Netlist      Netlists of the top and the tile after the ECO
-   SPEF         Extracted parasitics of each level
-   SDC          Constraints of the ``func`` and ``shift`` modes
-   ===========  ==========================================================
+   ============================  =====  ===================================  ===========================================
+   File                          Level  Contents                             Source stage
+   ============================  =====  ===================================  ===========================================
+   ``souris_dmr.gds``            Top    Top layout with the eight tiles      GDS merge of the top's ECO DEF with the
+                                        merged                               tile's ECO GDS and the kit's cells
+   ``souris_dmr.v``              Top    Netlist                              Top ECO
+   ``souris_dmr.spef``           Top    Extracted parasitics                 Top ECO, extraction of its database
+   ``swaps.tsv``                 Top    Cells swapped and their new masters  Top ECO
+   ``souris_dmr.func.sdc``       Top    Constraints of the ``func`` mode     ``constraints/``
+   ``souris_dmr.shift.sdc``      Top    Constraints of the ``shift`` mode    ``constraints/``
+   ``dmr_tile.gds``              Tile   Tile layout                          GDS merge of the tile's ECO DEF with the
+                                                                             kit's cells
+   ``dmr_tile.v``                Tile   Netlist                              Tile ECO
+   ``dmr_tile.spef``             Tile   Extracted parasitics                 Tile ECO, extraction of its database
+   ``swaps.tsv``                 Tile   Cells swapped and their new masters  Tile ECO
+   ``dmr_tile.lef``              Tile   Abstract                             View step on the tile's ECO database
+   ``dmr_tile_*.lib``            Tile   Timing views at SS, TT and FF        View step on the tile's ECO database,
+                                                                             timed on its extracted wires, one
+                                                                             session a corner
+   ``dmr_tile_*.latency``        Tile   Mean register latency, one file a    View step, with the timing views
+                                        corner
+   ``dmr_tile.func.sdc``         Tile   Constraints of the ``func`` mode     ``constraints/``
+   ``dmr_tile.shift.sdc``        Tile   Constraints of the ``shift`` mode    ``constraints/``
+   ============================  =====  ===================================  ===========================================
 
-None of these views has been built at this revision.
+The hand-off holds no abstract or timing view of the top itself. The chip
+times the block from the top's netlist and SPEF, with the tile's timing
+views, the kit's cell libraries and the SRAMs' typical views. The kit has
+no GDS of the SRAMs, so they stay empty cells under their names in the top's
+GDS. The SDC files read the sign-off installation's procedures that find
+the register nearest the mean clock arrival, so a chip flow that reads them
+needs those procedures. The views have not been built for the present top,
+because its ECO has not run.
+
+11. Not checked
+===============
+
+The items below have not been checked for this block.
+
+- Antenna rules, which ASAP7 lacks.
+- SRAM timing, which rests on typical-only views with a 10% derate, and
+  SRAM power, which rests on the specification's estimates. The contents of
+  the SRAMs are absent from the GDS, so the layout checks see only their
+  outlines.
+- Chip-level timing with the real fetch unit and demosaic. The ports are
+  judged against their budgets alone.
+- The clock-port skew of 20 ps, which is the chip's to hold.
+- The static drop of the routed top by the project's own check, and the
+  drop through the chip's bumps and package.
+- A whole sign-off run of the top at the present outline.
+- The top's Vt-recovery ECO and its sign-off on the present layout, and a
+  whole sign-off run of the tile after its ECO, which left out the function
+  checks and some of the project checks (run R10).
