@@ -14,7 +14,8 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. The first review of the
 plan gave findings 1 to 11. A second review of the revised plan gave findings
-12 to 15. Every fix has been checked against the specification, and the
+12 to 15. A review of the layouts of R04 to R09 against the specification
+gave findings 16 to 21. Every fix has been checked against the specification, and the
 section that carries it is named in the table. Findings 8 to 10 are fixed in
 the floorplan and power plan, which the specification does not yet contain.
 
@@ -131,6 +132,50 @@ covers each one.
    |     | uncertainty can fail once the ports    |          | Specification, section 7.1.          |                                  |
    |     | are skewed.                            |          |                                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 16  | At 62% the spine is 46.4 um tall and   | Serious  | The die is sized from the spine goal | Runs A to E of R13; floorplan    |
+   |     | leaves strips of 8 rows beside the 42  |          | and the tiles (414.72 x 207.36 um,   | check. Open: utilization 57.4%.  |
+   |     | um macros; the specification claimed   |          | within the area goal). Three         |                                  |
+   |     | such a spine would be lower than the   |          | placements of the 62% spine failed   |                                  |
+   |     | macros, and derived the die from the   |          | global routing over the bank row, so |                                  |
+   |     | tile width instead.                    |          | the strips keep 15 rows and the      |                                  |
+   |     |                                        |          | spine is at 57.4%. Specification,    |                                  |
+   |     |                                        |          | section 11.                          |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 17  | s_axis_tvalid, with 290 ps of outside  | Serious  | Synthesis keeps the stream input's   | R13 section 4; sign-off slack of |
+   |     | delay, reached the stream input's      |          | registers on multiplexers, so the    | the top, 36 of 36 items.         |
+   |     | clock-gate enables, whose clock comes  |          | port reaches plain registers in its  |                                  |
+   |     | a tree level early; a small floorplan  |          | first clock. No RTL change.          |                                  |
+   |     | change moved that setup from +2.7 ps   |          |                                      |                                  |
+   |     | to -69 ps.                             |          |                                      |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 18  | The spine's M6 straps were counted by  | Moderate | Straps counted by pairs, stray M6 of | R13 section 4; router report     |
+   |     | half pitches and ran over the upper    |          | the grid builder removed before      | with no marker.                  |
+   |     | tiles; the final stage removed 41      |          | placement, bank pitch with 0.5 um    |                                  |
+   |     | straps and 1,051 vias after routing,   |          | between macros; the final stage      |                                  |
+   |     | and a 256x32 macro stood 0.01 um from  |          | trims nothing.                       |                                  |
+   |     | the next bank's macro.                 |          |                                      |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 19  | The top's 'tool:' row on the static    | Serious  | Own drop check over the tile and     | R11, R13; make ir-top.           |
+   |     | drop had no own stand-in, and the      |          | SRAM supply pins                     |                                  |
+   |     | spine's worst cell already read 23 mV. |          | (checks/ir_drop.py), seen to fail on |                                  |
+   |     |                                        |          | a grid with straps taken out. M8 at  |                                  |
+   |     |                                        |          | 10.8 um, M9 of 3.2 um and spine M5   |                                  |
+   |     |                                        |          | at 2.7 um per net.                   |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 20  | Tile register means sat -10.7 to +65.2 | Serious  | The tile views are timed on their    | R13 section 3; flat timing and   |
+   |     | ps from the top's registers at SS, so  |          | extracted wires and give the         | clock balance. Open: column 2 at |
+   |     | flat port paths could not be judged.   |          | registers' mean latency; each tile   | -45.9 ps SS.                     |
+   |     |                                        |          | hangs on its tap or branch by the    |                                  |
+   |     |                                        |          | worse corner. Target 25 ps,          |                                  |
+   |     |                                        |          | specification, section 12.           |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 21  | Scan enable slew of 723 ps at 17 pins, | Moderate | Scan enable tree of BUFx12f at       | Sign-off electrical (13 of 13)   |
+   |     | 28 ports without a buffer, one input   |          | fanout four above its leaves; every  | and clocks of R13's layout.      |
+   |     | register's skew and clock slew over    |          | input port meets one buffer; the     |                                  |
+   |     | their limits.                          |          | stream input's registers left the    |                                  |
+   |     |                                        |          | gated branches.                      |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+
 
 3. Status
 =========

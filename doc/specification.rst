@@ -700,14 +700,16 @@ tile. The tile draws 35.0 mW at TT on the sign-off workload (4.8 W/mm2 over
 its core), and its own drop from its M6 pins is 0.58% on VDD (run R08).
 
 ``clk`` enters at the south centre. Each tile has its own tree of LVT
-buffers, 140 in six levels, whose registers arrive on average 112.9 ps
-after the tile's clock pin at SS and 66.6 ps at FF, as the tile's extracted
-database gives them. At the top, a trunk along the spine has a tap under
-each tile column. The tree below the taps clocks the top's registers, and
-the SRAM clock pins hang on that tree. Each tile's clock pin has a chain of
-buffers of its own from its column's tap, as long as its registers need to
-meet the mean of the top's registers at SS. ``s_axil_aclk`` has a small
-tree at the east end, balanced against ``clk`` at the shadow registers.
+buffers, 140 in six levels, whose registers arrive on average 164.7 ps
+after the tile's clock pin at SS and 99.8 ps at FF, as the tile's extracted
+database gives them with a 40 ps edge at the pin. At the top, a trunk along
+the spine has a tap under each tile column. The tree below the taps clocks
+the top's registers, and the SRAM clock pins hang on that tree. Both tile
+clock pins of a column hang on its tap directly, which brings every tile
+within 25 ps of the top's registers. Port registers that the tree leaves
+over 12 ps late, where their data has 40 ps to spare, move up one stage.
+``s_axil_aclk`` has a small tree at the east end, balanced against ``clk``
+at the shadow registers.
 
 The clock structure is held to the targets below, measured at each corner
 and mode by flat timing of the top with its eight tiles.
@@ -728,5 +730,4 @@ and mode by flat timing of the top with its eight tiles.
 
 The 25 ps bound holds the mean over every register of the hierarchy within
 a few ps of the top's own, from which the port budgets count, so the flat
-timing judges the port paths too. A chain stage adds about 27 ps at SS, so a
-tile lands within 14 ps of the target.
+timing judges the port paths too.
