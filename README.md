@@ -16,65 +16,62 @@ tiles `dmr_tile`, one per 256-pixel lane.
 
 ![Top-level layout](doc/layout.png)
 
-The picture is the routed top with its eight tiles (run R09), scaled by
-`make picture`; `doc/layout_tile.png` shows the routed tile.
+The picture is the routed top with its eight tiles (run R13; the Vt ECO of
+R14 moves no cell), scaled by `make picture`; `doc/layout_tile.png` shows the
+routed tile.
 
 ## Targets and results
 
 The RTL is frozen at commit 8bdc924. The figures below come from the layouts
-that the flow of commit 88b72d8 builds from it: the tile of run R08 and the
-top of run R09, each judged by a whole run of the sign-off command and by
-the own checks. The tile is signed off; the top is not, and its open items
-are listed below and in `signoff/pending`. Top-level figures rest on the tile's timing
-views and on the typical-only SRAM views, so they are estimates.
+that the flow of commit f2f1876 builds from it (the ECO configurations of
+commit c29fcd0): the tile of R08 and its Vt ECO (R10, R14), and the top of
+R13 and its Vt ECO (R14), each judged by a whole run of the sign-off command
+after the ECO and by the own checks. The tile is signed off. The top is not:
+its whole run fails only the static drop, which the command reads with each
+tile at one node, and the own check over the supply pins stands in. Figures
+of the top rest on the tile's views and the typical-only SRAM views, so
+they are estimates. Release 1.0 is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 8,000 samples per 1,000 clocks | 8,000 | bench `workload` |
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
-| Bench runs, bit-exact against the model | all pass | 11 of 11 | `make bench` |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07 |
-| Mutants caught (sign-off draw) | 26 of 30 and 14 of 20 | tile 30 and 19, top 29 and 19 | R07 |
-| Core clock, tile, sign-off | 714 ps at SS and FF | setup +12.3 ps, hold +9.5 ps | R08 |
-| Core clock, top, sign-off | 714 ps at SS and FF | met in both modes at SS, TT and FF | R09 |
-| Flat timing, top with eight tiles | no negative slack | setup +9.0 ps, hold +9.5 ps between registers | R09 |
-| Clock balance, group means | within 71.4 ps of the top's registers | tiles -10.7 to +65.2 ps, SRAMs -18.4 ps | R09 |
-| Latest clock pin | at most 600 ps | 524 ps at SS | R09 |
-| Router markers, DRC, LVS, tile | none | 0, 0, passes | R08 |
-| Static IR drop, tile | 0.75% | 0.58% (4.1 mV) | R08 |
-| Static IR drop, top | 2.25% | open: 2.7% to 4.3% on VDD as read with each tile and SRAM drawn at one node | R09 |
+| Bench runs, bit-exact against the model | all pass | 11 of 11, and 15 of 15 sign-off bench items at the top | R14 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07, R14 |
+| Core clock, tile after ECO, sign-off | 714 ps at SS and FF | setup +6.9 ps, hold +10.0 ps | R14 |
+| Core clock, top after ECO, sign-off | 714 ps at SS and FF | setup +0.8 ps, hold +12.3 ps, both modes | R14 |
+| Flat timing, top with eight tiles, port paths judged | no negative slack | setup +8.9 ps, hold +9.5 ps | R13 |
+| Clock balance, group means | within 25 ps of the top's registers | tiles -15.5 to +18.5 ps, SRAMs -4.0 to +2.8 ps | R13 |
+| Latest clock pin | at most 600 ps | 516.6 ps at SS | R13 |
+| Router markers, DRC, LVS, both levels | none | 0, pass, pass | R14 |
+| Static IR drop, tile | 0.75% | passes (R08: 0.58%) | R14 |
+| Static IR drop, top | 2.25% | own check 1.54% VDD, 1.67% VSS; the command reads 3.35% and 3.40% with tiles at one node, open as a fault of its model | R11, R14 |
 | Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top | R09 |
-| Equivalence, routed netlist and RTL | equivalent | both levels | R09 |
 | Tile cells | about 34,000 | 34,042 synthesized, 36,322 placed | R08 |
-| Top own cells | about 30,000 | 18,191 synthesized, 32,024 placed | R09 |
+| Top own cells | about 30,000 | 18,319 synthesized, 32,697 placed | R13 |
+| Die area goals | tile 7,455 um2, top 86,900 um2 | 7,426 um2 and 85,996 um2 (414.72 x 207.36 um) | R14 |
 | Starting utilization, tile | 68% | 68.0% | R03 |
-| Starting utilization, top spine | 62% | 56.5%, open | R03 |
-| Die | 2:1, channels at most 10 um | 421.2 x 210.6 um, channels 5.1 um | R03 |
-| SLVT share | at most 32% of cells at every stage | tile 5.6%, top 10.2% after routing | R08, R09 |
-| RVT share after recovery | at least 35% | not yet (ECO not run) | |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not yet, see the status below | R08, R09 |
+| Starting utilization, top spine | 62% | 57.4%, open: the 62% spine failed global routing three times | R13 |
+| SLVT share | at most 32% of cells at every stage | at most 11.9% | R13, R14 |
+| RVT share after recovery | at least 35% | tile 82.7%, top 93.5% | R14 |
+| TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 117.5 to 30.6 uW | R14 |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top fails the drop only | R14 |
 
 ## Status
 
-Closed: the specification and reference model, the full RTL of both levels
-(frozen), the self-checking testbench, constraints of both modes, synthesis,
-floorplan, power grid, scan (8 chains a tile, 4 at the top, lockup latches),
-placement, clock trees, routing, fill and GDS of both levels, the tile's
-hand-off views, and the own checks: scan shift through every chain at both
-levels, the four-state reset check, equivalence of each level's routed
-netlist, flat timing and clock balance across the hierarchy, Vt shares at
-every stage, and the floorplan and scan targets. The tile is signed off: its
-whole run at commit bed196c gives SIGNOFF PASS, with its figures recorded in
-`runs/signoff.csv`.
+Closed: the RTL of both levels (frozen), the testbench, constraints of both
+modes, synthesis, floorplan, grid, scan, placement, clock trees, routing,
+fill and GDS of both levels, the Vt-recovery ECO of both levels on their
+closed databases, the hand-off views, and the own checks: scan shift,
+the four-state reset check, flat timing with port paths, clock balance,
+the top's static drop over its supply pins (`make ir-top`), Vt shares and
+leakage, and the floorplan and scan targets. The post-ECO tile gives
+SIGNOFF PASS.
 
-Open: the top's static IR drop as the sign-off command measures it, which
-draws each tile and SRAM at one node (listed as a fault of the check's
-model; no own stand-in yet); the top's check of its levels, which needs a
-passing tile run of the same GDS; one input register's clock skew (36.0 ps
-against 35.7 ps) and clock-pin slew (60.5 ps against 60 ps); the slew of the top's scan enable tree (723 ps
-against 320 ps at 17 pins) and 28 top ports without a buffer; the spine
-utilization of 56.5% against 62%; the Vt-recovery ECO. Each is listed in
-`signoff/pending` with its figure.
+Open, each in `signoff/pending` with its figure: the top's drop as the
+sign-off command reads it (a fault of its single-node model for the tiles,
+with the own check standing in); the top spine's utilization of 57.4%
+against 62%; no whole run of the top before its ECO; release 1.0.
 
 ## Building
 
@@ -88,15 +85,17 @@ mutants and coverage of each level, synthesis, the layout of both levels through
 detailed routing (the tile to GDS), the early sign-off, the floorplan, Vt,
 slack and router-marker checks, equivalence of each level's routed netlist
 with its RTL, and scan shift through every chain, and ends with a pass and
-fail count. `make signoff` builds both levels from a clean checkout to GDS
-and runs the sign-off command and every own check; `make handoff` collects
-GDS, LEF, Liberty, netlist, SPEF and SDC of each level. `make help` lists
+fail count. `make signoff` builds both levels from a clean checkout to GDS,
+applies the Vt ECO to each, and runs the sign-off command before and after
+the ECO and every own check; `make handoff` collects the post-ECO GDS,
+netlist, SPEF and swap list of each level, the tile's LEF, Liberty and
+latency per corner, and the SDC of each mode. `make help` lists
 every target.
 
 Needed tools: the installed `signoff` command (the project's sign-off, 1.6d),
 the synthesis, place-and-route, simulation and equivalence tools named with
 their versions in `tools/README.rst`, Verilator, OpenROAD, ImageMagick, and
-Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
+Python 3 with NumPy, SciPy and pytest. The ASAP7 platform is read from `$FLOW_HOME`.
 
 ## Layout of the repository
 
