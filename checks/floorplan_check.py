@@ -104,6 +104,7 @@ def flow_top_layer(paths):
         text = open(path).read()
         layers += re.findall(r'set_routing_layers\s+.*?-signal\s+\S+-(M\d)', text)
         layers += re.findall(r'MAX_ROUTING_LAYER\s*\??=\s*(M\d)', text)
+        layers += re.findall(r'set\s+signal_layers\s+\S+-(M\d)', text)
     return layers
 
 
