@@ -2,13 +2,7 @@
 # cts.tcl : tile clock tree, then setup and hold repair
 # ===========================================================================
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-source $flow_dir/common/report.tcl
-
-set build $::env(BUILD_DIR)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_timing_corners
 read_db $build/3_place.odb
@@ -17,7 +11,7 @@ set_layer_parasitics
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ---------------------------------------------------------------------------
 # Clock tree

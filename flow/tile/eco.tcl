@@ -2,14 +2,8 @@
 # eco.tcl : tile threshold voltage recovery on the closed database
 # ===========================================================================
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-source $flow_dir/common/report.tcl
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/common/eco.tcl
-
-set build $::env(BUILD_DIR)
-set_thread_count $::env(PNR_THREADS)
 
 # ---------------------------------------------------------------------------
 # Closed database and scenes

@@ -2,13 +2,7 @@
 # finish.tcl : tile fill, final database and extracted timing
 # ===========================================================================
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-source $flow_dir/common/report.tcl
-
-set build $::env(BUILD_DIR)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_timing_corners
 read_db $build/5_route.odb

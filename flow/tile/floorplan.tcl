@@ -2,12 +2,7 @@
 # floorplan.tcl : tile outline, M6 band, taps, grid and pins
 # ===========================================================================
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-
-set build $::env(BUILD_DIR)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_technology
 read_timing_libraries slow

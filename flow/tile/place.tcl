@@ -2,14 +2,8 @@
 # place.tcl : tile placement, scan stitching and timing at SS
 # ===========================================================================
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/common/scan.tcl
-source $flow_dir/common/report.tcl
-
-set build $::env(BUILD_DIR)
-set_thread_count $::env(PNR_THREADS)
 
 read_timing_libraries slow
 read_db $build/2_scan.odb
@@ -18,7 +12,7 @@ set_layer_parasitics
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ---------------------------------------------------------------------------
 # Global placement

@@ -2,13 +2,7 @@
 # route.tcl : tile global route, repair and detailed route
 # ===========================================================================
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/common/libraries.tcl
-source $flow_dir/common/outline.tcl
-source $flow_dir/common/report.tcl
-
-set build $::env(BUILD_DIR)
-set_thread_count $::env(PNR_THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_timing_corners
 read_db $build/4_cts.odb
@@ -22,7 +16,7 @@ set block [ord::get_db_block]
 
 # The band keeps its M6 obstruction from the floorplan, so the tile's wires
 # stay on M1 to M5 there.
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ---------------------------------------------------------------------------
 # Global route
