@@ -70,7 +70,7 @@ TILE_ECO_FILES = $(TILE_ECO)/eco.odb $(TILE_ECO)/eco.def $(TILE_ECO)/eco.v $(TIL
                  $(TILE_ECO)/swaps.tsv
 
 $(TILE_ECO_FILES) &: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
-                     flow/tile/eco.tcl $(ECO_FLOW)
+                     flow/tile/eco.tcl $(TILE_SETUP) $(ECO_FLOW)
 	@mkdir -p $(TILE_ECO)
 	@$(call eco_checks,$(TILE_ECO),before,$(abspath $(TILE_LAYOUT)/final.odb),$(abspath $(TILE_LAYOUT)/final.spef),,$(TILE_ECO_CHECK))
 	@$(call eco_rounds,$(TILE_ECO),flow/tile/eco.tcl,START_DB=$(abspath $(TILE_LAYOUT)/final.odb) \

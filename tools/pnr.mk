@@ -67,11 +67,13 @@ endef
 # Tile
 # ---------------------------------------------------------------------------
 
+TILE_SETUP = flow/tile/setup.tcl
+
 TILE_VARIABLES = NETLIST=$(abspath $(TILE_NETLIST)) SDC=$(abspath $(TILE_SDC)) \
                  TOP_NETLIST=$(abspath $(TOP_NETLIST))
 
 $(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(wildcard $(TOP_NETLIST)) \
-                                flow/tile/floorplan.tcl flow/tile/pdn.tcl $(COMMON_FLOW)
+                                flow/tile/floorplan.tcl flow/tile/pdn.tcl $(TILE_SETUP) $(COMMON_FLOW)
 	$(call pnr_stage,1_floorplan,flow/tile/floorplan.tcl,$(TILE_VARIABLES))
 	@grep -E '^(outline|band|pdn):' $(@D)/1_floorplan.log
 
@@ -79,19 +81,19 @@ $(TILE_LAYOUT)/2_scan.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/common/scan_swap.
 	$(call pnr_stage,2_scan,flow/common/scan_swap.tcl,$(TILE_VARIABLES))
 	@grep -E '^scan:' $(@D)/2_scan.log
 
-$(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl
+$(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl $(TILE_SETUP)
 	$(call pnr_stage,3_place,flow/tile/place.tcl,$(TILE_VARIABLES))
 	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
 
-$(TILE_LAYOUT)/4_cts.odb: $(TILE_LAYOUT)/3_place.odb flow/tile/cts.tcl
+$(TILE_LAYOUT)/4_cts.odb: $(TILE_LAYOUT)/3_place.odb flow/tile/cts.tcl $(TILE_SETUP)
 	$(call pnr_stage,4_cts,flow/tile/cts.tcl,$(TILE_VARIABLES))
 	@grep -E '^(cells|vt):|^worst slack|^tns |skew' $(@D)/4_cts.log
 
-$(TILE_LAYOUT)/5_route.odb: $(TILE_LAYOUT)/4_cts.odb flow/tile/route.tcl
+$(TILE_LAYOUT)/5_route.odb: $(TILE_LAYOUT)/4_cts.odb flow/tile/route.tcl $(TILE_SETUP)
 	$(call pnr_stage,5_route,flow/tile/route.tcl,$(TILE_VARIABLES))
 	@grep -E '^(route|cells|vt):|^worst slack|^tns ' $(@D)/5_route.log
 
-$(TILE_LAYOUT)/final.odb: $(TILE_LAYOUT)/5_route.odb flow/tile/finish.tcl
+$(TILE_LAYOUT)/final.odb: $(TILE_LAYOUT)/5_route.odb flow/tile/finish.tcl $(TILE_SETUP)
 	$(call pnr_stage,6_final,flow/tile/finish.tcl,$(TILE_VARIABLES))
 	@grep -E '^(final|cells|vt|utilization):|^worst slack|^tns ' $(@D)/6_final.log
 
