@@ -34,8 +34,9 @@ for name, found in straps.items():
     if not found:
         sys.exit(f"bumps: no M9 straps of {name} in {def_file}")
 
-# Each rail's bumps sit on every second strap of that rail, rows a pitch
-# apart, the two rails' rows half a pitch apart.
+# Each rail's bumps sit on the straps of that rail one bump pitch apart,
+# from its first strap, rows a pitch apart, the two rails' rows half a
+# pitch apart.
 lines = ["# ===========================================================================",
          "# souris_dmr.bumps.toml : supply feed points, written by flow/top/bumps.py",
          "# ===========================================================================",
@@ -43,7 +44,11 @@ lines = ["# ====================================================================
          "[power]"]
 count = {}
 for name in ("VDD", "VSS"):
-    columns = sorted(straps[name])[::2]
+    found = sorted(straps[name])
+    step = round(pitch / (found[1] - found[0])) if len(found) > 1 else 1
+    if len(found) > 1 and abs(step * (found[1] - found[0]) - pitch) > 1e-6:
+        sys.exit(f"bumps: {name} straps {found[1] - found[0]:.3f} um apart do not divide the bump pitch")
+    columns = found[::step]
     rows = []
     y = first_row[name]
     while y + pad / 2 <= die[3]:

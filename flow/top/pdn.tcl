@@ -21,10 +21,11 @@ set spine_top    [[odb::dbDoubleProperty_find $block spine_top] getValue]
 # mesh feeds M7 from the bumps. Both nets of a layer alternate at half its
 # pitch. M5 at 2.7 um per net keeps the M2 rails short where the bank
 # slices' fenced registers and the clock trunk draw most; at 5.4 um a rail
-# there lost 10 mV. M7 and M8 at 5.4 um per net and M9 at 6.4 um wide give
-# each tile pin a landing within 2.7 um and halve the mesh's resistance:
-# with each tile's current entering its pins at one point, the top's drop
-# read 3.4% at 10.8 um and 3.2 um (run R15). M8 and M9 carry no signal.
+# there lost 10 mV. M7 keeps 10.8 um per net, since at 5.4 um the buses over
+# the spine and the tiles' bands overflowed in global routing (run R15). M8
+# at 5.4 um per net keeps the M7 runs over the tiles short. M9 straps are
+# 2.0 um wide, the deck's stated maximum, at 10.8 um per net; M8 and M9
+# carry no signal.
 set m6_pitch 5.4
 set m6_offset [expr {$spine_bottom + $m6_pitch / 4}]
 # The count is of strap pairs, one pitch apart
@@ -36,9 +37,9 @@ add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.12  -pitch 2.7  -spacing [expr {1.35 - 0.12}] -offset 0.675
 add_pdn_stripe -layer M6 -width 0.288 -pitch $m6_pitch -spacing [expr {$m6_pitch / 2 - 0.288}] \
   -offset $m6_offset -number_of_straps $m6_count
-add_pdn_stripe -layer M7 -width 0.544 -pitch 5.4  -spacing [expr {2.7 - 0.544}]  -offset 2.7
+add_pdn_stripe -layer M7 -width 0.544 -pitch 10.8 -spacing [expr {5.4 - 0.544}]  -offset 2.7
 add_pdn_stripe -layer M8 -width 1.6   -pitch 5.4  -spacing [expr {2.7 - 1.6}]    -offset 5.4
-add_pdn_stripe -layer M9 -width 6.4   -pitch 21.6 -spacing [expr {10.8 - 6.4}]   -offset 5.4
+add_pdn_stripe -layer M9 -width 2.0   -pitch 10.8 -spacing [expr {5.4 - 2.0}]    -offset 5.4
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}
