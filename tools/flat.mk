@@ -2,15 +2,28 @@
 # flat.mk : laypnr flat timing of the top with its tiles
 # ===========================================================================
 
-FLAT_DIR   = $(BUILD)/flat
+FLAT_DIR  ?= $(BUILD)/flat
 FLAT_MODES = func shift
 
 HELP_TARGETS += flat-timing
 HELP_flat-timing = time the top and its eight tiles flat, and judge the clock balance
 
-FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_LAYOUT)/final.v) TILE_NETLIST=$(abspath $(TILE_LAYOUT)/final.v) \
-              TOP_SPEF=$(abspath $(TOP_LAYOUT)/final.spef) TILE_SPEF=$(abspath $(TILE_LAYOUT)/final.spef) \
+# Each level's routed netlist and wires. The ECO target takes the post-ECO
+# ones and, like flat-timing, starts no layout step.
+FLAT_TOP  ?= $(TOP_LAYOUT)/final
+FLAT_TILE ?= $(TILE_LAYOUT)/final
+
+FLAT_INPUTS = TOP_NETLIST=$(abspath $(FLAT_TOP).v) TILE_NETLIST=$(abspath $(FLAT_TILE).v) \
+              TOP_SPEF=$(abspath $(FLAT_TOP).spef) TILE_SPEF=$(abspath $(FLAT_TILE).spef) \
               FLOW_HOME=$(FLOW_HOME)
+
+HELP_TARGETS += flat-timing-eco
+HELP_flat-timing-eco = flat timing and clock balance of both levels after the Vt ECO
+
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(TOP_ECO)/eco FLAT_TILE=$(TILE_ECO)/eco \
+	  FLAT_DIR=$(BUILD)/flat_eco
 
 # One session a corner, so that no corner takes another's delays
 .PHONY: flat-timing
