@@ -84,7 +84,7 @@ signoff:
 	for level in $(LEVELS) $(LEVELS:%=%_eco); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	for check in scan-shift-tile scan-shift-top xreset flat-timing ir-top vt-check floorplan-check slack-check; do \
+	for check in scan-shift-tile scan-shift-top xreset flat-timing flat-timing-eco ir-top vt-check floorplan-check slack-check; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check failed"; status=1; }; \
 	done; \
