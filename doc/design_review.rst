@@ -15,7 +15,7 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. The first review of the
 plan gave findings 1 to 11. A second review of the revised plan gave findings
 12 to 15. A review of the layouts of R04 to R09 against the specification
-gave findings 16 to 21. Every fix has been checked against the specification, and the
+gave findings 16 to 21, and the work of R15 gave findings 22 and 23. Every fix has been checked against the specification, and the
 section that carries it is named in the table. Findings 8 to 10 are fixed in
 the floorplan and power plan, which the specification does not yet contain.
 
@@ -163,10 +163,10 @@ covers each one.
    |     |                                        |          | at 2.7 um per net.                   |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 20  | Tile register means sat -10.7 to +65.2 | Serious  | The tile views are timed on their    | R13 section 3; flat timing and   |
-   |     | ps from the top's registers at SS, so  |          | extracted wires and give the         | clock balance. Open: column 2 at |
-   |     | flat port paths could not be judged.   |          | registers' mean latency; each tile   | -45.9 ps SS.                     |
-   |     |                                        |          | hangs on its tap or branch by the    |                                  |
-   |     |                                        |          | worse corner. Target 25 ps,          |                                  |
+   |     | ps from the top's registers at SS, so  |          | extracted wires and give the         | clock balance, 40 of 40 pass.    |
+   |     | flat port paths could not be judged.   |          | registers' mean latency; each tile   |                                  |
+   |     |                                        |          | hangs directly on its column's tap.  |                                  |
+   |     |                                        |          | Target 25 ps,                        |                                  |
    |     |                                        |          | specification, section 12.           |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 21  | Scan enable slew of 723 ps at 17 pins, | Moderate | Scan enable tree of BUFx12f at       | Sign-off electrical (13 of 13)   |
@@ -174,6 +174,19 @@ covers each one.
    |     | register's skew and clock slew over    |          | input port meets one buffer; the     |                                  |
    |     | their limits.                          |          | stream input's registers left the    |                                  |
    |     |                                        |          | gated branches.                      |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 22  | The sign-off's drop check enters each  | Moderate | Eleven grid variants read by the     | R15 sections 3 and 4. Open       |
+   |     | tile's current at one node on each M6  |          | sign-off's own script; the two that  | (signoff/pending).               |
+   |     | pin, at the tile's centre line, and    |          | fit the rules were taken through the |                                  |
+   |     | reads 3.35% and 3.40% where the own    |          | flow and did not close. The grid of  |                                  |
+   |     | check over the pins reads 1.54% and    |          | R13 stays, and the item stays open   |                                  |
+   |     | 1.67%.                                 |          | as a fault of the command's model.   |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 23  | The top's M9 straps are 3.2 um wide,   | Minor    | A grid with M9 of 2.0 um at 10.8 um  | R15 sections 4 and 5. Open.      |
+   |     | above the 2.0 um that the deck's rule  |          | per net routed clean but left two    |                                  |
+   |     | M9.W.5 states; its check flags only    |          | scan hold misses of 1.4 ps and 0.2   |                                  |
+   |     | widths above 4 um, so the sign-off's   |          | ps at FF.                            |                                  |
+   |     | drc passes.                            |          |                                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
 
 
