@@ -3,6 +3,7 @@
 # ===========================================================================
 
 FLAT_DIR  ?= $(BUILD)/flat
+FLAT_NAME ?= souris_dmr_flat
 FLAT_MODES = func shift
 
 HELP_TARGETS += flat-timing
@@ -23,7 +24,7 @@ HELP_flat-timing-eco = flat timing and clock balance of both levels after the Vt
 .PHONY: flat-timing-eco
 flat-timing-eco:
 	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(TOP_ECO)/eco FLAT_TILE=$(TILE_ECO)/eco \
-	  FLAT_DIR=$(BUILD)/flat_eco
+	  FLAT_DIR=$(BUILD)/flat_eco FLAT_NAME=souris_dmr_eco_flat
 
 # One session a corner, so that no corner takes another's delays
 .PHONY: flat-timing
@@ -40,7 +41,7 @@ flat-timing:
 	  done; \
 	done; \
 	python3 checks/slack_check.py $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,\
-	  souris_dmr_flat=$(FLAT_DIR)/$(mode)_$(corner).log)) || status=1; \
+	  $(FLAT_NAME)=$(FLAT_DIR)/$(mode)_$(corner).log)) || status=1; \
 	python3 checks/clock_balance.py $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,\
 	  $(FLAT_DIR)/$(mode)_$(corner).log)) || status=1; \
 	exit $$status
