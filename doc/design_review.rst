@@ -15,7 +15,7 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. The first review of the
 plan gave findings 1 to 11. A second review of the revised plan gave findings
 12 to 15. A review of the layouts of R04 to R09 against the specification
-gave findings 16 to 21, and the work of R15 gave findings 22 and 23. Every fix has been checked against the specification, and the
+gave findings 16 to 21, and the work of R15 gave findings 22 to 24. Every fix has been checked against the specification, and the
 section that carries it is named in the table. Findings 8 to 10 are fixed in
 the floorplan and power plan, which the specification does not yet contain.
 
@@ -187,6 +187,14 @@ covers each one.
    |     | M9.W.5 states; its check flags only    |          | scan hold misses of 1.4 ps and 0.2   |                                  |
    |     | widths above 4 um, so the sign-off's   |          | ps at FF.                            |                                  |
    |     | drc passes.                            |          |                                      |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 24  | After the Vt ECO the flat run of the   | Serious  | None yet. A tile ECO checked in a    | R15 section 7, the flat run      |
+   |     | top with its tiles misses setup by     |          | session with the top's clock         | after the ECO. Open              |
+   |     | 18.8 ps at SS inside u_tile_4 and      |          | insertion, or with the flat miss as  |                                  |
+   |     | u_tile_6; the tile's ECO judged its    |          | its margin, is the next step.        | (signoff/pending).               |
+   |     | swaps in the tile's own session, which |          |                                      |                                  |
+   |     | counts no penalty for inputs that      |          |                                      |                                  |
+   |     | switch together.                       |          |                                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
 
 

@@ -29,18 +29,18 @@ dmr_tile_eco,timed_endpoints,28798
 dmr_tile_eco,wire_length_um,137052
 souris_dmr,bench_latency_cycles,23
 souris_dmr,bench_samples_per_kclk,8000
-souris_dmr,cell_area_um2,5346.65
-souris_dmr,core_area_um2,21152.7
-souris_dmr,die_area_um2,88704.7
+souris_dmr,cell_area_um2,5482.21
+souris_dmr,core_area_um2,20827.2
+souris_dmr,die_area_um2,85996.3
 souris_dmr,excepted_endpoints,0
 souris_dmr,exceptions,2
-souris_dmr,hold_slack_ns,0.013256
+souris_dmr,hold_slack_ns,0.012308
 souris_dmr,period_ns,0.714
-souris_dmr,power_mw,117.469
-souris_dmr,setup_slack_ns,0.025624
-souris_dmr,synth_cells,18191
-souris_dmr,timed_endpoints,36210
-souris_dmr,wire_length_um,663945
+souris_dmr,power_mw,398.183
+souris_dmr,setup_slack_ns,0.011228
+souris_dmr,synth_cells,18319
+souris_dmr,timed_endpoints,36146
+souris_dmr,wire_length_um,662230
 souris_dmr_eco,bench_latency_cycles,23
 souris_dmr_eco,bench_samples_per_kclk,8000
 souris_dmr_eco,cell_area_um2,5482.21

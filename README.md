@@ -23,14 +23,18 @@ routed tile.
 ## Targets and results
 
 The RTL is frozen at commit 8bdc924. The figures below come from the layouts
-that the flow of commit f2f1876 builds from it (the ECO configurations of
-commit c29fcd0): the tile of R08 and its Vt ECO (R10, R14), and the top of
-R13 and its Vt ECO (R14), each judged by a whole run of the sign-off command
-after the ECO and by the own checks. The tile is signed off. The top is not:
-its whole run fails only the static drop, which the command reads with each
-tile at one node, and the own check over the supply pins stands in. Figures
-of the top rest on the tile's views and the typical-only SRAM views, so
-they are estimates. Release 1.0 is not declared.
+that the flow builds from it at commit 8be3df5, whose flow files equal those of the clean rebuild at
+commit baebd22: the tile of R08 and its Vt
+ECO (R10, R14), and the top of R13 and its Vt ECO (R14). A rebuild of both
+levels from a clean clone gave byte-equal layouts, netlists and views
+(R15). Each level was judged by a whole run of the sign-off command before
+and after its ECO, and by the own checks. The tile is signed off before and
+after its ECO. The top is not: its whole runs fail only the static drop,
+which the command reads with each tile's current entered at one point on
+each pin, and the own check over the supply pins stands in. Figures of the
+top rest on the tile's views and the typical-only SRAM views, so they are
+estimates. Release 1.0 is not declared, since a release run allows no open
+item.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,14 +43,17 @@ they are estimates. Release 1.0 is not declared.
 | Bench runs, bit-exact against the model | all pass | 11 of 11, and 15 of 15 sign-off bench items at the top | R14 |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07, R14 |
 | Core clock, tile after ECO, sign-off | 714 ps at SS and FF | setup +6.9 ps, hold +10.0 ps | R14 |
+| Core clock, tile before ECO, sign-off | 714 ps at SS and FF | setup +12.3 ps, hold +9.5 ps | R15 |
+| Core clock, top before ECO, sign-off | 714 ps at SS and FF | setup +11.2 ps, hold +12.3 ps, both modes | R15 |
 | Core clock, top after ECO, sign-off | 714 ps at SS and FF | setup +0.8 ps, hold +12.3 ps, both modes | R14 |
-| Flat timing, top with eight tiles, port paths judged | no negative slack | setup +8.9 ps, hold +9.5 ps | R13 |
+| Flat timing, top with eight tiles, port paths judged | no negative slack | before ECO setup +8.9 ps, hold +9.5 ps; after ECO setup -18.8 ps at SS inside two tiles, open, hold +10.6 ps | R13, R15 |
 | Clock balance, group means | within 25 ps of the top's registers | tiles -15.5 to +18.5 ps, SRAMs -4.0 to +2.8 ps | R13 |
 | Latest clock pin | at most 600 ps | 516.6 ps at SS | R13 |
 | Router markers, DRC, LVS, both levels | none | 0, pass, pass | R14 |
 | Static IR drop, tile | 0.75% | passes (R08: 0.58%) | R14 |
-| Static IR drop, top | 2.25% | own check 1.54% VDD, 1.67% VSS; the command reads 3.35% and 3.40% with tiles at one node, open as a fault of its model | R11, R14 |
-| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top | R09 |
+| Static IR drop, top | 2.25% | own check 1.54% VDD, 1.67% VSS; the command reads 3.35% and 3.40% with each tile's current entered on its centre line, open as a fault of its model | R11, R14, R15 |
+| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top, before and after the ECO | R15 |
+| Equivalence with the RTL, own run | equivalent | both levels' routed and post-ECO netlists | R15 |
 | Tile cells | about 34,000 | 34,042 synthesized, 36,322 placed | R08 |
 | Top own cells | about 30,000 | 18,319 synthesized, 32,697 placed | R13 |
 | Die area goals | tile 7,455 um2, top 86,900 um2 | 7,426 um2 and 85,996 um2 (414.72 x 207.36 um) | R14 |
@@ -55,7 +62,8 @@ they are estimates. Release 1.0 is not declared.
 | SLVT share | at most 32% of cells at every stage | at most 11.9% | R13, R14 |
 | RVT share after recovery | at least 35% | tile 82.7%, top 93.5% | R14 |
 | TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 117.5 to 30.6 uW | R14 |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top fails the drop only | R14 |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS before and after its ECO; top fails the drop only, before and after | R14, R15 |
+| Release 1.0 | release run at each level | TILEREL; top not run, its drop item is open | R15 |
 
 ## Status
 
@@ -63,15 +71,22 @@ Closed: the RTL of both levels (frozen), the testbench, constraints of both
 modes, synthesis, floorplan, grid, scan, placement, clock trees, routing,
 fill and GDS of both levels, the Vt-recovery ECO of both levels on their
 closed databases, the hand-off views, and the own checks: scan shift,
-the four-state reset check, flat timing with port paths, clock balance,
+the four-state reset check, flat timing with port paths before the ECO,
+clock balance before and after it,
 the top's static drop over its supply pins (`make ir-top`), Vt shares and
-leakage, and the floorplan and scan targets. The post-ECO tile gives
-SIGNOFF PASS.
+leakage, and the floorplan and scan targets. The tile gives SIGNOFF
+PASS before and after its ECO.
 
 Open, each in `signoff/pending` with its figure: the top's drop as the
-sign-off command reads it (a fault of its single-node model for the tiles,
-with the own check standing in); the top spine's utilization of 57.4%
-against 62%; no whole run of the top before its ECO; release 1.0.
+sign-off command reads it (a fault of its model for the tiles, with the own
+check standing in; R15 tried eleven grids against it); the post-ECO flat
+run's setup miss of 18.8 ps at SS inside two tiles, where the flat session
+counts inputs that switch together and the tile's ECO, checked in the
+tile's own session, did not; the top spine's utilization of 57.4% against
+62%; release 1.0. Listed as a weakness: the
+top's M9 straps are 3.2 um wide, above the 2.0 um that the deck's rule
+M9.W.5 states, though its check flags only widths above 4 um (R15,
+review finding 23).
 
 ## Building
 
