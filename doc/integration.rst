@@ -327,18 +327,18 @@ split between them as listed below with the figures read so far.
    =====  ======  ======================================  =============================================
    Level  Share   Path                                    Figure
    =====  ======  ======================================  =============================================
-   Top    2.25%   Bumps to the tile supply pins and to    Trial on the placed DEF of this floorplan,
-                  the spine's cells and macros            ``VDD`` 1.87% and ``VSS`` 1.51% (run R11),
+   Top    2.25%   Bumps to the tile supply pins and to    Own check on the routed top after its ECO,
+                  the spine's cells and macros            ``VDD`` 1.54% and ``VSS`` 1.67% (run R14),
                                                           estimate
    Tile   0.75%   Tile supply pins to the tile's cells    ``VDD`` 0.58% (run R08)
    =====  ======  ======================================  =============================================
 
-The top's trial rests on the SRAM estimates and on the tile's abstract, with
-each tile's current spread over its M6 supply pins, and a third of the top's
-cells lacked a power figure in that run. The drop of the routed top has not
-been computed with the project's own check yet. The sign-off's drop check
-draws each tile and each SRAM as one node at its centre, which the project
-lists as an open fault of the command.
+The top's figure rests on the SRAM estimates and on the tile's abstract,
+with each tile's current spread over its M6 supply pins, and takes the
+sign-off power run's figure of every cell. The sign-off's drop check enters
+each tile's current at one node on each of its M6 pins, on the tile's
+centre line, and reads 3.35% and 3.40%. The project lists that as an open
+fault of the command (runs R14 and R15).
 
 The power figures behind the drop analysis are listed below, with the
 tile's after its ECO. All are at TT.
@@ -476,7 +476,8 @@ because its ECO has not run.
 11. Not checked
 ===============
 
-The items below have not been checked for this block.
+The items below have not been checked for this block, or were checked and
+stay open.
 
 - Antenna rules, which ASAP7 lacks.
 - SRAM timing, which rests on typical-only views with a 10% derate, and
@@ -486,9 +487,7 @@ The items below have not been checked for this block.
 - Chip-level timing with the real fetch unit and demosaic. The ports are
   judged against their budgets alone.
 - The clock-port skew of 20 ps, which is the chip's to hold.
-- The static drop of the routed top by the project's own check, and the
-  drop through the chip's bumps and package.
-- A whole sign-off run of the top at the present outline.
-- The top's Vt-recovery ECO and its sign-off on the present layout, and a
-  whole sign-off run of the tile after its ECO, which left out the function
-  checks and some of the project checks (run R10).
+- The drop through the chip's bumps and package.
+- Flat timing after the ECO, which misses setup by 18.8 ps at SS inside
+  two tiles (run R15). The block's own sign-off runs pass at both levels
+  apart from the top's drop item.
