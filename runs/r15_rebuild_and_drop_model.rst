@@ -150,8 +150,10 @@ The first run of ``souris_dmr`` also failed ``levels``, only because the
 pending row that stood for its missing whole run was now empty; the row was
 removed, and ``--only levels`` then passed. The drop reads VDD 3.43% on the
 pre-ECO top. ``dmr_tile_eco`` was then run with ``--release``
-(``--record`` is refused with it): RELEASE_RESULT. The top's release run
-was not made, since its ``ir`` item is open and a release allows none.
+(``--record`` is refused with it) and gave SIGNOFF PASS with 29 checks,
+its ``record`` check within the recorded figures of R14 (16 of 16). ``souris_dmr_eco`` was then run with ``--release``. It gave
+30 checks passed, ``record`` among them (16 of 16), and failed ``ir``
+alone, since a release allows no pending row.
 
 7. Own checks on the same layouts
 =================================
@@ -187,3 +189,10 @@ ECO checked its swaps in the tile's own session, so it kept swaps on this
 path that the flat session does not allow. Before the ECO the same path
 reads +8.9 ps flat. Why the two sessions differ on switching inputs was
 not traced. The item is open in ``signoff/pending``.
+
+8. Continuous integration
+=========================
+
+``.ci/run`` was run on a clean clone of commit 57cdfc3 with an empty home
+folder. All 14 steps passed in 44 minutes, the tile's layout through GDS
+and the top's to its final database taking 17 of them.

@@ -33,8 +33,8 @@ after its ECO. The top is not: its whole runs fail only the static drop,
 which the command reads with each tile's current entered at one point on
 each pin, and the own check over the supply pins stands in. Figures of the
 top rest on the tile's views and the typical-only SRAM views, so they are
-estimates. Release 1.0 is not declared, since a release run allows no open
-item.
+estimates. The tile's release run passes. Release 1.0 is not declared, since
+the top's release run fails its open drop item.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,7 +63,7 @@ item.
 | RVT share after recovery | at least 35% | tile 82.7%, top 93.5% | R14 |
 | TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 117.5 to 30.6 uW | R14 |
 | Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS before and after its ECO; top fails the drop only, before and after | R14, R15 |
-| Release 1.0 | release run at each level | TILEREL; top not run, its drop item is open | R15 |
+| Release 1.0 | release run at each level | tile SIGNOFF PASS with the release bars (29 checks); top passes 30 checks and fails its drop item alone, since a release run allows no open item | R15 |
 
 ## Status
 
