@@ -24,10 +24,6 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design souris_dmr
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
@@ -40,6 +36,13 @@ if {[llength $tiles] != 8} {
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
 }
+
+# The constraints come after the wires, since the port budgets take the
+# register nearest the mean clock arrival when they are read: read before
+# the wires, they took registers up to 20 ps off the routed mean (run R16).
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Slack
