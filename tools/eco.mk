@@ -44,8 +44,8 @@ eco_checks = for corner in $(ECO_CORNERS); do \
                  CHECK_MARGIN=$(ECO_CHECK_MARGIN) $(6)); \
              done
 
-# eco_rounds(FOLDER, SCRIPT, VARIABLES, CHECK_VARIABLES): swaps, then the
-# checks; the cells that they name are kept in the next round
+# eco_rounds(FOLDER, SCRIPT, VARIABLES, CHECK_VARIABLES, MORE_CHECKS):
+# swaps, then the checks; the cells that they name are kept in the next round
 eco_rounds = rm -f $(1)/kept.txt; \
              for round in $$(seq $(ECO_ROUNDS)); do \
                echo "laypnr $(2) (round $$round)"; \
@@ -53,6 +53,7 @@ eco_rounds = rm -f $(1)/kept.txt; \
                  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
                  ECO_PASSES=$(ECO_PASSES) $(3)); \
                $(call eco_checks,$(1),after,$(abspath $(1)/eco.odb),$(abspath $(1)/eco.spef),$(abspath $(1)/swaps.tsv),$(4)); \
+               $(5) \
                cat $(1)/after_*.backoff >> $(1)/kept.txt; \
                if ! grep -q . $(1)/after_*.backoff; then break; fi; \
                if [ $$round = $(ECO_ROUNDS) ]; then \
@@ -69,13 +70,32 @@ TILE_ECO_CHECK = FUNC_SDC=$(abspath $(TILE_SDC)) SHIFT_SDC=$(abspath $(TILE_SHIF
 TILE_ECO_FILES = $(TILE_ECO)/eco.odb $(TILE_ECO)/eco.def $(TILE_ECO)/eco.v $(TILE_ECO)/eco.spef \
                  $(TILE_ECO)/swaps.tsv
 
+# eco_flat_checks(FOLDER, LEVEL, TOP, TILE): the level's swaps judged
+# flat at SS, one session a mode, from each level's netlist and wires (TOP
+# and TILE without their suffix), since neither level's own session sees
+# all that the other gives it (run R16)
+ECO_FLAT_INPUTS = constraints/souris_dmr.func.sdc constraints/souris_dmr.shift.sdc flow/common/eco_flat_check.tcl
+eco_flat_checks = for mode in func shift; do \
+                    echo "laypnr flow/common/eco_flat_check.tcl ($(2) $$mode slow)"; \
+                    $(call eco_session,$(1)/after_flat_$$mode.log,flow/common/eco_flat_check.tcl,\
+                      CORNER=slow MODE=$$mode LEVEL=$(2) LABEL=after SDC=$(abspath constraints/souris_dmr.$$mode.sdc) \
+                      TOP_NETLIST=$(abspath $(3)).v TOP_SPEF=$(abspath $(3)).spef \
+                      TILE_NETLIST=$(abspath $(4)).v TILE_SPEF=$(abspath $(4)).spef \
+                      SWAPS=$(abspath $(1)/swaps.tsv) BACKOFF=$(1)/after_flat_$$mode.backoff \
+                      CHECK_MARGIN=$(ECO_CHECK_MARGIN)); \
+                  done;
+
+# The tile's flat checks take the routed top, so the top's layout is built
+# before the tile's ECO.
 $(TILE_ECO_FILES) &: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
-                     flow/tile/eco.tcl $(TILE_SETUP) $(ECO_FLOW)
+                     flow/tile/eco.tcl $(TILE_SETUP) $(ECO_FLOW) $(ECO_FLAT_INPUTS) \
+                     $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
 	@mkdir -p $(TILE_ECO)
 	@$(call eco_checks,$(TILE_ECO),before,$(abspath $(TILE_LAYOUT)/final.odb),$(abspath $(TILE_LAYOUT)/final.spef),,$(TILE_ECO_CHECK))
 	@$(call eco_rounds,$(TILE_ECO),flow/tile/eco.tcl,START_DB=$(abspath $(TILE_LAYOUT)/final.odb) \
-	  START_SPEF=$(abspath $(TILE_LAYOUT)/final.spef) $(TILE_ECO_CHECK),$(TILE_ECO_CHECK))
-	@grep -hE '^(before|after|check):' $(foreach corner,$(ECO_CORNERS),$(TILE_ECO)/before_$(corner).log $(TILE_ECO)/after_$(corner).log)
+	  START_SPEF=$(abspath $(TILE_LAYOUT)/final.spef) $(TILE_ECO_CHECK),$(TILE_ECO_CHECK),$(call eco_flat_checks,$(TILE_ECO),tile,$(TOP_LAYOUT)/final,$(TILE_ECO)/eco))
+	@grep -hE '^(before|after|check):' $(foreach corner,$(ECO_CORNERS),$(TILE_ECO)/before_$(corner).log $(TILE_ECO)/after_$(corner).log) \
+	  $(TILE_ECO)/after_flat_func.log $(TILE_ECO)/after_flat_shift.log
 	@grep -E '^(eco|swaps|cells|vt|leakage):' $(TILE_ECO)/eco.log
 
 $(TILE_ECO)/eco.gds: $(TILE_ECO)/eco.def flow/common/stream.py
@@ -109,12 +129,15 @@ TOP_ECO_FILES = $(TOP_ECO)/eco.odb $(TOP_ECO)/eco.def $(TOP_ECO)/eco.v $(TOP_ECO
                 $(TOP_ECO)/swaps.tsv
 
 $(TOP_ECO_FILES) &: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
-                    $(TILE_ECO_VIEW_FILES) flow/top/eco.tcl $(ECO_FLOW)
+                    $(TILE_ECO_VIEW_FILES) $(TILE_ECO)/eco.v $(TILE_ECO)/eco.spef flow/top/eco.tcl $(ECO_FLOW) \
+                    $(ECO_FLAT_INPUTS)
 	@mkdir -p $(TOP_ECO)
 	@$(call eco_checks,$(TOP_ECO),before,$(abspath $(TOP_LAYOUT)/final.odb),$(abspath $(TOP_LAYOUT)/final.spef),,$(TOP_ECO_CHECK))
 	@$(call eco_rounds,$(TOP_ECO),flow/top/eco.tcl,START_DB=$(abspath $(TOP_LAYOUT)/final.odb) \
-	  START_SPEF=$(abspath $(TOP_LAYOUT)/final.spef) TILE_VIEWS=$(abspath $(TILE_ECO_VIEWS)) $(TOP_ECO_CHECK),$(TOP_ECO_CHECK))
-	@grep -hE '^(before|after|check):' $(foreach corner,$(ECO_CORNERS),$(TOP_ECO)/before_$(corner).log $(TOP_ECO)/after_$(corner).log)
+	  START_SPEF=$(abspath $(TOP_LAYOUT)/final.spef) TILE_VIEWS=$(abspath $(TILE_ECO_VIEWS)) $(TOP_ECO_CHECK),$(TOP_ECO_CHECK),\
+	  $(call eco_flat_checks,$(TOP_ECO),top,$(TOP_ECO)/eco,$(TILE_ECO)/eco))
+	@grep -hE '^(before|after|check):' $(foreach corner,$(ECO_CORNERS),$(TOP_ECO)/before_$(corner).log $(TOP_ECO)/after_$(corner).log) \
+	  $(TOP_ECO)/after_flat_func.log $(TOP_ECO)/after_flat_shift.log
 	@grep -E '^(eco|swaps|cells|vt|leakage):' $(TOP_ECO)/eco.log
 
 # The SRAMs have no GDS in the kit and stay empty cells under their names
