@@ -72,7 +72,10 @@ TILE_SETUP = flow/tile/setup.tcl
 TILE_VARIABLES = NETLIST=$(abspath $(TILE_NETLIST)) SDC=$(abspath $(TILE_SDC)) \
                  TOP_NETLIST=$(abspath $(TOP_NETLIST))
 
-$(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(wildcard $(TOP_NETLIST)) \
+# The tile's outline is planned from the top's synthesized cells too, so the
+# top is synthesized first; a build that started without it laid the tile
+# out again on the next call.
+$(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(TOP_NETLIST) \
                                 flow/tile/floorplan.tcl flow/tile/pdn.tcl $(TILE_SETUP) $(COMMON_FLOW)
 	$(call pnr_stage,1_floorplan,flow/tile/floorplan.tcl,$(TILE_VARIABLES))
 	@grep -E '^(outline|band|pdn):' $(@D)/1_floorplan.log
