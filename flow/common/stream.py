@@ -109,6 +109,10 @@ for cell in placeholders:
     fill(cell, source, source_cell)
 
 layout.cleanup()
-layout.write(args.out)
+# No time stamps, so that a GDS streamed again from the same DEF is the same
+# file, as the sign-off of the level above checks by its hash
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"stream: {len(placeholders)} masters, {len(filled)} cells filled, empty: {' '.join(sorted(empty)) or 'none'}")
 print(f"stream: wrote {args.out}")
