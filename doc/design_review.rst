@@ -15,7 +15,7 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. The first review of the
 plan gave findings 1 to 11. A second review of the revised plan gave findings
 12 to 15. A review of the layouts of R04 to R09 against the specification
-gave findings 16 to 21, and the work of R15 gave findings 22 to 24. Every fix has been checked against the specification, and the
+gave findings 16 to 21, and the work of R15 gave findings 22 to 24, which R16 took up again. Every fix has been checked against the specification, and the
 section that carries it is named in the table. Findings 8 to 10 are fixed in
 the floorplan and power plan, which the specification does not yet contain.
 
@@ -175,26 +175,28 @@ covers each one.
    |     | their limits.                          |          | stream input's registers left the    |                                  |
    |     |                                        |          | gated branches.                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
-   | 22  | The sign-off's drop check enters each  | Moderate | Eleven grid variants read by the     | R15 sections 3 and 4. Open       |
-   |     | tile's current at one node on each M6  |          | sign-off's own script; the two that  | (signoff/pending).               |
-   |     | pin, at the tile's centre line, and    |          | fit the rules were taken through the |                                  |
-   |     | reads 3.35% and 3.40% where the own    |          | flow and did not close. The grid of  |                                  |
-   |     | check over the pins reads 1.54% and    |          | R13 stays, and the item stays open   |                                  |
-   |     | 1.67%.                                 |          | as a fault of the command's model.   |                                  |
+   | 22  | The sign-off's drop check puts each    | Moderate | Grids read by the sign-off's own     | R15 sections 3 and 4, R16        |
+   |     | tile's current at the middle of each   |          | script on the routed top. A VDD M7   | sections 4 to 6. Open            |
+   |     | M6 pin, on the tile's centre line, and |          | strap over each tile's centre line,  | (signoff/pending).               |
+   |     | reads 3.39% and 3.43% where the own    |          | dense V6 cuts, M8 at 5.4 um and M9   |                                  |
+   |     | check over the pins reads 1.54% and    |          | of 2.0 um meet it (1.50% and 1.92%), |                                  |
+   |     | 1.67%.                                 |          | but three layouts with such grids    |                                  |
+   |     |                                        |          | missed setup at global route by 37.5 |                                  |
+   |     |                                        |          | to 82.5 ps. The grid of R13 stays.   |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
-   | 23  | The top's M9 straps are 3.2 um wide,   | Minor    | A grid with M9 of 2.0 um at 10.8 um  | R15 sections 4 and 5. Open.      |
-   |     | above the 2.0 um that the deck's rule  |          | per net routed clean but left two    |                                  |
-   |     | M9.W.5 states; its check flags only    |          | scan hold misses of 1.4 ps and 0.2   |                                  |
-   |     | widths above 4 um, so the sign-off's   |          | ps at FF.                            |                                  |
-   |     | drc passes.                            |          |                                      |                                  |
+   | 23  | The top's M9 straps are 3.2 um wide,   | Minor    | Grids with M9 of 2.0 um at 10.8 um   | R15 sections 4 and 5, R16        |
+   |     | above the 2.0 um that the deck's rule  |          | per net routed clean (R15, v11) or   | section 6. Open.                 |
+   |     | M9.W.5 states; its check flags only    |          | read within the drop limit (R16,     |                                  |
+   |     | widths above 4 um, so the sign-off's   |          | grids f and i), but none of those    |                                  |
+   |     | drc passes.                            |          | layouts met timing.                  |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
-   | 24  | After the Vt ECO the flat run of the   | Serious  | None yet. A tile ECO checked in a    | R15 section 7, the flat run      |
-   |     | top with its tiles misses setup by     |          | session with the top's clock         | after the ECO. Open              |
-   |     | 18.8 ps at SS inside u_tile_4 and      |          | insertion, or with the flat miss as  |                                  |
-   |     | u_tile_6; the tile's ECO judged its    |          | its margin, is the next step.        | (signoff/pending).               |
-   |     | swaps in the tile's own session, which |          |                                      |                                  |
-   |     | counts no penalty for inputs that      |          |                                      |                                  |
-   |     | switch together.                       |          |                                      |                                  |
+   | 24  | After the Vt ECO the flat run of the   | Serious  | Each ECO round ends with a flat      | R16 sections 2 and 3; flat run   |
+   |     | top with its tiles missed setup by     |          | session of the top and its tiles at  | after the ECO, 8 of 8 slacks and |
+   |     | 18.8 ps at SS inside u_tile_4 and      |          | SS in both modes, and every cell of  | 40 of 40 balance items. Passes.  |
+   |     | u_tile_6; each level's ECO judged its  |          | a failing flat path that holds a     |                                  |
+   |     | swaps in its own session only.         |          | swap keeps its old master in the     |                                  |
+   |     |                                        |          | next round. The flat sessions read   |                                  |
+   |     |                                        |          | the wires before the constraints.    |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
 
 

@@ -335,10 +335,11 @@ split between them as listed below with the figures read so far.
 
 The top's figure rests on the SRAM estimates and on the tile's abstract,
 with each tile's current spread over its M6 supply pins, and takes the
-sign-off power run's figure of every cell. The sign-off's drop check enters
-each tile's current at one node on each of its M6 pins, on the tile's
-centre line, and reads 3.35% and 3.40%. The project lists that as an open
-fault of the command (runs R14 and R15).
+sign-off power run's figure of every cell. The sign-off's drop check puts
+each tile's current at the middle of each of its M6 pins, on the tile's
+centre line, and reads 3.39% and 3.43%. Grids that meet that model within
+the deck's rules exist (run R16), but the layouts built with them missed
+timing, so the item stays open in the project's list (runs R15 and R16).
 
 The power figures behind the drop analysis are listed below, with the
 tile's after its ECO. All are at TT.
@@ -488,6 +489,7 @@ stay open.
   judged against their budgets alone.
 - The clock-port skew of 20 ps, which is the chip's to hold.
 - The drop through the chip's bumps and package.
-- Flat timing after the ECO, which misses setup by 18.8 ps at SS inside
-  two tiles (run R15). The block's own sign-off runs pass at both levels
-  apart from the top's drop item.
+- Flat port paths against the top's own registers. The flat run counts
+  port budgets from the mean clock arrival of all registers, tiles
+  included, and the top's sign-off counts them from the top's registers
+  alone (run R16).
