@@ -22,8 +22,8 @@ dmr_tile_eco,excepted_endpoints,0
 dmr_tile_eco,exceptions,2
 dmr_tile_eco,hold_slack_ns,0.009976
 dmr_tile_eco,period_ns,0.714
-dmr_tile_eco,power_mw,34.6542
-dmr_tile_eco,setup_slack_ns,0.006949
+dmr_tile_eco,power_mw,34.6541
+dmr_tile_eco,setup_slack_ns,0.007019
 dmr_tile_eco,synth_cells,34042
 dmr_tile_eco,timed_endpoints,28798
 dmr_tile_eco,wire_length_um,137052
