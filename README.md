@@ -23,18 +23,19 @@ routed tile.
 ## Targets and results
 
 The RTL is frozen at commit 8bdc924. The figures below come from the layouts
-that the flow builds from it at commit 8be3df5, whose flow files equal those of the clean rebuild at
-commit baebd22: the tile of R08 and its Vt
-ECO (R10, R14), and the top of R13 and its Vt ECO (R14). A rebuild of both
-levels from a clean clone gave byte-equal layouts, netlists and views
-(R15). Each level was judged by a whole run of the sign-off command before
-and after its ECO, and by the own checks. The tile is signed off before and
-after its ECO. The top is not: its whole runs fail only the static drop,
-which the command reads with each tile's current entered at one point on
-each pin, and the own check over the supply pins stands in. Figures of the
-top rest on the tile's views and the typical-only SRAM views, so they are
-estimates. The tile's release run passes. Release 1.0 is not declared, since
-the top's release run fails its open drop item.
+that the flow builds from it at commit 0909217: the tile of R08 and the top of
+R13, whose final DEF files and the tile's GDS a clean clone rebuilt byte
+for byte (R16), and the Vt ECO of both levels with
+the flat check of R16. Each level was judged by a whole run of the sign-off
+command after its ECO (R16) and before it (R15, R16), and by the own checks.
+The tile is signed off before and after its ECO. The top is not: its whole
+runs fail only the static drop, which the command reads with each tile's
+current put at the middle of each of its pins. Grids within the deck's
+rules that meet that reading exist, but three layouts built with them
+missed timing at global route (R16), so the routed grid of R13 stays and
+the own check over the supply pins stands in. Figures of the top rest on
+the tile's views and the typical-only SRAM views, so they are estimates.
+Release 1.0 is not declared, since the top's drop item is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,28 +43,28 @@ the top's release run fails its open drop item.
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
 | Bench runs, bit-exact against the model | all pass | 11 of 11, and 15 of 15 sign-off bench items at the top | R14 |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07, R14 |
-| Core clock, tile after ECO, sign-off | 714 ps at SS and FF | setup +6.9 ps, hold +10.0 ps | R14 |
-| Core clock, tile before ECO, sign-off | 714 ps at SS and FF | setup +12.3 ps, hold +9.5 ps | R15 |
-| Core clock, top before ECO, sign-off | 714 ps at SS and FF | setup +11.2 ps, hold +12.3 ps, both modes | R15 |
-| Core clock, top after ECO, sign-off | 714 ps at SS and FF | setup +0.8 ps, hold +12.3 ps, both modes | R14 |
-| Flat timing, top with eight tiles, port paths judged | no negative slack | before ECO setup +8.9 ps, hold +9.5 ps; after ECO setup -18.8 ps at SS inside two tiles, open, hold +10.6 ps | R13, R15 |
+| Core clock, tile after ECO, sign-off | 714 ps at SS and FF | setup +7.0 ps, hold +10.0 ps | R16 |
+| Core clock, tile before ECO, sign-off | 714 ps at SS and FF | setup +12.3 ps, hold +9.5 ps | R15, R16 |
+| Core clock, top before ECO, sign-off | 714 ps at SS and FF | setup +11.2 ps, hold +12.3 ps, both modes | R15, R16 |
+| Core clock, top after ECO, sign-off | 714 ps at SS and FF | setup +0.8 ps, hold +12.3 ps, both modes | R16 |
+| Flat timing, top with eight tiles, port paths judged | no negative slack | before ECO setup +8.9 ps, hold +9.5 ps; after ECO setup +5.0 ps, hold +10.6 ps | R16 |
 | Clock balance, group means | within 25 ps of the top's registers | tiles -15.5 to +18.5 ps, SRAMs -4.0 to +2.8 ps | R13 |
 | Latest clock pin | at most 600 ps | 516.6 ps at SS | R13 |
 | Router markers, DRC, LVS, both levels | none | 0, pass, pass | R14 |
 | Static IR drop, tile | 0.75% | passes (R08: 0.58%) | R14 |
-| Static IR drop, top | 2.25% | own check 1.54% VDD, 1.67% VSS; the command reads 3.35% and 3.40% with each tile's current entered on its centre line, open as a fault of its model | R11, R14, R15 |
-| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top, before and after the ECO | R15 |
-| Equivalence with the RTL, own run | equivalent | both levels' routed and post-ECO netlists | R15 |
+| Static IR drop, top | 2.25% | own check 1.54% VDD, 1.67% VSS; the command reads 3.35% and 3.40% with each tile's current at the middle of its pins, open | R11, R14, R16 |
+| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top, before and after the ECO | R16 |
+| Equivalence with the RTL, own run | equivalent | both levels' post-ECO netlists and the top's routed one | R16 |
 | Tile cells | about 34,000 | 34,042 synthesized, 36,322 placed | R08 |
 | Top own cells | about 30,000 | 18,319 synthesized, 32,697 placed | R13 |
 | Die area goals | tile 7,455 um2, top 86,900 um2 | 7,426 um2 and 85,996 um2 (414.72 x 207.36 um) | R14 |
 | Starting utilization, tile | 68% | 68.0% | R03 |
 | Starting utilization, top spine | 62% | 57.4%, open: the 62% spine failed global routing three times | R13 |
 | SLVT share | at most 32% of cells at every stage | at most 11.9% | R13, R14 |
-| RVT share after recovery | at least 35% | tile 82.7%, top 93.5% | R14 |
-| TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 117.5 to 30.6 uW | R14 |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS before and after its ECO; top fails the drop only, before and after | R14, R15 |
-| Release 1.0 | release run at each level | tile SIGNOFF PASS with the release bars (29 checks); top passes 30 checks and fails its drop item alone, since a release run allows no open item | R15 |
+| RVT share after recovery | at least 35% | tile 82.8%, top 93.5% | R16 |
+| TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 117.5 to 30.7 uW | R16 |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS before and after its ECO; top fails the drop only, before and after | R15, R16 |
+| Release 1.0 | release run at each level | not declared: the top's drop item is open (R15, on the ECO of R14: the tile's release run passed, the top's failed that item alone) | R15 |
 
 ## Status
 
@@ -71,22 +72,19 @@ Closed: the RTL of both levels (frozen), the testbench, constraints of both
 modes, synthesis, floorplan, grid, scan, placement, clock trees, routing,
 fill and GDS of both levels, the Vt-recovery ECO of both levels on their
 closed databases, the hand-off views, and the own checks: scan shift,
-the four-state reset check, flat timing with port paths before the ECO,
-clock balance before and after it,
+the four-state reset check, flat timing with port paths and clock
+balance before and after the ECO,
 the top's static drop over its supply pins (`make ir-top`), Vt shares and
 leakage, and the floorplan and scan targets. The tile gives SIGNOFF
 PASS before and after its ECO.
 
 Open, each in `signoff/pending` with its figure: the top's drop as the
-sign-off command reads it (a fault of its model for the tiles, with the own
-check standing in; R15 tried eleven grids against it); the post-ECO flat
-run's setup miss of 18.8 ps at SS inside two tiles, where the flat session
-counts inputs that switch together and the tile's ECO, checked in the
-tile's own session, did not; the top spine's utilization of 57.4% against
-62%; release 1.0. Listed as a weakness: the
-top's M9 straps are 3.2 um wide, above the 2.0 um that the deck's rule
-M9.W.5 states, though its check flags only widths above 4 um (R15,
-review finding 23).
+sign-off command reads it, with the own check standing in (R16 found grids
+that meet the command's reading, whose layouts missed timing three times);
+the top spine's utilization of 57.4% against 62%; release 1.0. Listed as a
+weakness: the top's M9 straps are 3.2 um wide, above the 2.0 um that the
+deck's rule M9.W.5 states, though its check flags only widths above 4 um
+(review finding 23).
 
 ## Building
 
