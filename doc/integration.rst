@@ -410,24 +410,29 @@ level after its ECO holds the ports, logic, placement, clock tree, pins,
 outline and every metal and via layer of the closed database, so the pin
 map and the abstracts of sections 5 and 6 hold after the ECO too.
 
-The tile's ECO (run R10) kept 5,386 swaps. Its figures are listed below.
+Each ECO round also times the level's swaps in a flat session of the top
+with its tiles at SS, and every cell of a flat path under 3 ps that holds a
+swap keeps its old master in the next round (run R16).
 
-.. table:: Tile before and after its ECO (run R10)
+The tile's ECO (run R16) kept 5,415 swaps. Its figures are listed below.
+
+.. table:: Tile before and after its ECO (run R16)
 
    ====================================  ===============  ===============
    Figure                                Closed tile      After the ECO
    ====================================  ===============  ===============
-   RVT, LVT, SLVT by count (%)           69.6, 24.8, 5.6  82.7, 15.5, 1.7
-   Leakage, Liberty sum, TT              53.56 uW         30.44 uW
+   RVT, LVT, SLVT by count (%)           69.6, 24.8, 5.6  82.8, 15.5, 1.7
+   Leakage, Liberty sum, TT              53.56 uW         30.38 uW
    Leakage, sign-off power check, TT     38.7 uW          21.5 uW
-   Worst setup, ``func``, SS, sign-off   +12.3 ps         +6.9 ps
+   Worst setup, ``func``, SS, sign-off   +12.3 ps         +7.0 ps
    Worst hold, ``func``, FF, sign-off    +9.5 ps          +10.0 ps
    ====================================  ===============  ===============
 
-Every sign-off check that ran on the tile after its ECO passed, and its
-leakage was held to the closed tile's. The top's ECO on the present layout
-has not run. Its Vt shares, leakage and timing will be given in the run
-record of the top's ECO when it runs.
+Every sign-off check that ran on the tile after its ECO passed. The top's
+ECO (run R16) kept 4,276 swaps, took the top from 81.4% to 93.5% RVT by
+count and its own cells' TT leakage from 117.49 to 30.67 uW, and left the
+top's sign-off setup at +0.8 ps and hold at +12.3 ps. The flat run of both
+post-ECO levels meets setup by 5.0 ps at SS.
 
 10. Hand-off views
 ==================
