@@ -256,3 +256,6 @@ views-tile final-top`` and the floorplan, Vt and slack checks into an empty
 build folder in 20 minutes. The tile was laid out once, the checks passed,
 and the final DEF files of both levels and the tile's GDS equal those of
 the build above byte for byte.
+
+``.ci/run`` was then run on a clean clone of commit f8dde07 with an empty
+home folder. All 14 steps passed in 25 minutes.
