@@ -4,156 +4,156 @@
 
 [power]
 sources.VDD = [
-  ["M9", 16.200, 14.000],
-  ["M9", 16.200, 20.000],
-  ["M9", 16.200, 26.000],
-  ["M9", 16.200, 57.200],
-  ["M9", 16.200, 63.200],
-  ["M9", 16.200, 69.200],
-  ["M9", 16.200, 100.400],
-  ["M9", 16.200, 106.400],
-  ["M9", 16.200, 112.400],
-  ["M9", 16.200, 143.600],
-  ["M9", 16.200, 149.600],
-  ["M9", 16.200, 155.600],
-  ["M9", 16.200, 186.800],
-  ["M9", 16.200, 192.800],
-  ["M9", 16.200, 198.800],
-  ["M9", 59.400, 14.000],
-  ["M9", 59.400, 20.000],
-  ["M9", 59.400, 26.000],
-  ["M9", 59.400, 57.200],
-  ["M9", 59.400, 63.200],
-  ["M9", 59.400, 69.200],
-  ["M9", 59.400, 100.400],
-  ["M9", 59.400, 106.400],
-  ["M9", 59.400, 112.400],
-  ["M9", 59.400, 143.600],
-  ["M9", 59.400, 149.600],
-  ["M9", 59.400, 155.600],
-  ["M9", 59.400, 186.800],
-  ["M9", 59.400, 192.800],
-  ["M9", 59.400, 198.800],
-  ["M9", 102.600, 14.000],
-  ["M9", 102.600, 20.000],
-  ["M9", 102.600, 26.000],
-  ["M9", 102.600, 57.200],
-  ["M9", 102.600, 63.200],
-  ["M9", 102.600, 69.200],
-  ["M9", 102.600, 100.400],
-  ["M9", 102.600, 106.400],
-  ["M9", 102.600, 112.400],
-  ["M9", 102.600, 143.600],
-  ["M9", 102.600, 149.600],
-  ["M9", 102.600, 155.600],
-  ["M9", 102.600, 186.800],
-  ["M9", 102.600, 192.800],
-  ["M9", 102.600, 198.800],
-  ["M9", 145.800, 14.000],
-  ["M9", 145.800, 20.000],
-  ["M9", 145.800, 26.000],
-  ["M9", 145.800, 57.200],
-  ["M9", 145.800, 63.200],
-  ["M9", 145.800, 69.200],
-  ["M9", 145.800, 100.400],
-  ["M9", 145.800, 106.400],
-  ["M9", 145.800, 112.400],
-  ["M9", 145.800, 143.600],
-  ["M9", 145.800, 149.600],
-  ["M9", 145.800, 155.600],
-  ["M9", 145.800, 186.800],
-  ["M9", 145.800, 192.800],
-  ["M9", 145.800, 198.800],
-  ["M9", 189.000, 14.000],
-  ["M9", 189.000, 20.000],
-  ["M9", 189.000, 26.000],
-  ["M9", 189.000, 57.200],
-  ["M9", 189.000, 63.200],
-  ["M9", 189.000, 69.200],
-  ["M9", 189.000, 100.400],
-  ["M9", 189.000, 106.400],
-  ["M9", 189.000, 112.400],
-  ["M9", 189.000, 143.600],
-  ["M9", 189.000, 149.600],
-  ["M9", 189.000, 155.600],
-  ["M9", 189.000, 186.800],
-  ["M9", 189.000, 192.800],
-  ["M9", 189.000, 198.800],
-  ["M9", 232.200, 14.000],
-  ["M9", 232.200, 20.000],
-  ["M9", 232.200, 26.000],
-  ["M9", 232.200, 57.200],
-  ["M9", 232.200, 63.200],
-  ["M9", 232.200, 69.200],
-  ["M9", 232.200, 100.400],
-  ["M9", 232.200, 106.400],
-  ["M9", 232.200, 112.400],
-  ["M9", 232.200, 143.600],
-  ["M9", 232.200, 149.600],
-  ["M9", 232.200, 155.600],
-  ["M9", 232.200, 186.800],
-  ["M9", 232.200, 192.800],
-  ["M9", 232.200, 198.800],
-  ["M9", 275.400, 14.000],
-  ["M9", 275.400, 20.000],
-  ["M9", 275.400, 26.000],
-  ["M9", 275.400, 57.200],
-  ["M9", 275.400, 63.200],
-  ["M9", 275.400, 69.200],
-  ["M9", 275.400, 100.400],
-  ["M9", 275.400, 106.400],
-  ["M9", 275.400, 112.400],
-  ["M9", 275.400, 143.600],
-  ["M9", 275.400, 149.600],
-  ["M9", 275.400, 155.600],
-  ["M9", 275.400, 186.800],
-  ["M9", 275.400, 192.800],
-  ["M9", 275.400, 198.800],
-  ["M9", 318.600, 14.000],
-  ["M9", 318.600, 20.000],
-  ["M9", 318.600, 26.000],
-  ["M9", 318.600, 57.200],
-  ["M9", 318.600, 63.200],
-  ["M9", 318.600, 69.200],
-  ["M9", 318.600, 100.400],
-  ["M9", 318.600, 106.400],
-  ["M9", 318.600, 112.400],
-  ["M9", 318.600, 143.600],
-  ["M9", 318.600, 149.600],
-  ["M9", 318.600, 155.600],
-  ["M9", 318.600, 186.800],
-  ["M9", 318.600, 192.800],
-  ["M9", 318.600, 198.800],
-  ["M9", 361.800, 14.000],
-  ["M9", 361.800, 20.000],
-  ["M9", 361.800, 26.000],
-  ["M9", 361.800, 57.200],
-  ["M9", 361.800, 63.200],
-  ["M9", 361.800, 69.200],
-  ["M9", 361.800, 100.400],
-  ["M9", 361.800, 106.400],
-  ["M9", 361.800, 112.400],
-  ["M9", 361.800, 143.600],
-  ["M9", 361.800, 149.600],
-  ["M9", 361.800, 155.600],
-  ["M9", 361.800, 186.800],
-  ["M9", 361.800, 192.800],
-  ["M9", 361.800, 198.800],
-  ["M9", 405.000, 14.000],
-  ["M9", 405.000, 20.000],
-  ["M9", 405.000, 26.000],
-  ["M9", 405.000, 57.200],
-  ["M9", 405.000, 63.200],
-  ["M9", 405.000, 69.200],
-  ["M9", 405.000, 100.400],
-  ["M9", 405.000, 106.400],
-  ["M9", 405.000, 112.400],
-  ["M9", 405.000, 143.600],
-  ["M9", 405.000, 149.600],
-  ["M9", 405.000, 155.600],
-  ["M9", 405.000, 186.800],
-  ["M9", 405.000, 192.800],
-  ["M9", 405.000, 198.800],
+  ["M9", 10.800, 14.000],
+  ["M9", 10.800, 20.000],
+  ["M9", 10.800, 26.000],
+  ["M9", 10.800, 57.200],
+  ["M9", 10.800, 63.200],
+  ["M9", 10.800, 69.200],
+  ["M9", 10.800, 100.400],
+  ["M9", 10.800, 106.400],
+  ["M9", 10.800, 112.400],
+  ["M9", 10.800, 143.600],
+  ["M9", 10.800, 149.600],
+  ["M9", 10.800, 155.600],
+  ["M9", 10.800, 186.800],
+  ["M9", 10.800, 192.800],
+  ["M9", 10.800, 198.800],
+  ["M9", 54.000, 14.000],
+  ["M9", 54.000, 20.000],
+  ["M9", 54.000, 26.000],
+  ["M9", 54.000, 57.200],
+  ["M9", 54.000, 63.200],
+  ["M9", 54.000, 69.200],
+  ["M9", 54.000, 100.400],
+  ["M9", 54.000, 106.400],
+  ["M9", 54.000, 112.400],
+  ["M9", 54.000, 143.600],
+  ["M9", 54.000, 149.600],
+  ["M9", 54.000, 155.600],
+  ["M9", 54.000, 186.800],
+  ["M9", 54.000, 192.800],
+  ["M9", 54.000, 198.800],
+  ["M9", 97.200, 14.000],
+  ["M9", 97.200, 20.000],
+  ["M9", 97.200, 26.000],
+  ["M9", 97.200, 57.200],
+  ["M9", 97.200, 63.200],
+  ["M9", 97.200, 69.200],
+  ["M9", 97.200, 100.400],
+  ["M9", 97.200, 106.400],
+  ["M9", 97.200, 112.400],
+  ["M9", 97.200, 143.600],
+  ["M9", 97.200, 149.600],
+  ["M9", 97.200, 155.600],
+  ["M9", 97.200, 186.800],
+  ["M9", 97.200, 192.800],
+  ["M9", 97.200, 198.800],
+  ["M9", 140.400, 14.000],
+  ["M9", 140.400, 20.000],
+  ["M9", 140.400, 26.000],
+  ["M9", 140.400, 57.200],
+  ["M9", 140.400, 63.200],
+  ["M9", 140.400, 69.200],
+  ["M9", 140.400, 100.400],
+  ["M9", 140.400, 106.400],
+  ["M9", 140.400, 112.400],
+  ["M9", 140.400, 143.600],
+  ["M9", 140.400, 149.600],
+  ["M9", 140.400, 155.600],
+  ["M9", 140.400, 186.800],
+  ["M9", 140.400, 192.800],
+  ["M9", 140.400, 198.800],
+  ["M9", 183.600, 14.000],
+  ["M9", 183.600, 20.000],
+  ["M9", 183.600, 26.000],
+  ["M9", 183.600, 57.200],
+  ["M9", 183.600, 63.200],
+  ["M9", 183.600, 69.200],
+  ["M9", 183.600, 100.400],
+  ["M9", 183.600, 106.400],
+  ["M9", 183.600, 112.400],
+  ["M9", 183.600, 143.600],
+  ["M9", 183.600, 149.600],
+  ["M9", 183.600, 155.600],
+  ["M9", 183.600, 186.800],
+  ["M9", 183.600, 192.800],
+  ["M9", 183.600, 198.800],
+  ["M9", 226.800, 14.000],
+  ["M9", 226.800, 20.000],
+  ["M9", 226.800, 26.000],
+  ["M9", 226.800, 57.200],
+  ["M9", 226.800, 63.200],
+  ["M9", 226.800, 69.200],
+  ["M9", 226.800, 100.400],
+  ["M9", 226.800, 106.400],
+  ["M9", 226.800, 112.400],
+  ["M9", 226.800, 143.600],
+  ["M9", 226.800, 149.600],
+  ["M9", 226.800, 155.600],
+  ["M9", 226.800, 186.800],
+  ["M9", 226.800, 192.800],
+  ["M9", 226.800, 198.800],
+  ["M9", 270.000, 14.000],
+  ["M9", 270.000, 20.000],
+  ["M9", 270.000, 26.000],
+  ["M9", 270.000, 57.200],
+  ["M9", 270.000, 63.200],
+  ["M9", 270.000, 69.200],
+  ["M9", 270.000, 100.400],
+  ["M9", 270.000, 106.400],
+  ["M9", 270.000, 112.400],
+  ["M9", 270.000, 143.600],
+  ["M9", 270.000, 149.600],
+  ["M9", 270.000, 155.600],
+  ["M9", 270.000, 186.800],
+  ["M9", 270.000, 192.800],
+  ["M9", 270.000, 198.800],
+  ["M9", 313.200, 14.000],
+  ["M9", 313.200, 20.000],
+  ["M9", 313.200, 26.000],
+  ["M9", 313.200, 57.200],
+  ["M9", 313.200, 63.200],
+  ["M9", 313.200, 69.200],
+  ["M9", 313.200, 100.400],
+  ["M9", 313.200, 106.400],
+  ["M9", 313.200, 112.400],
+  ["M9", 313.200, 143.600],
+  ["M9", 313.200, 149.600],
+  ["M9", 313.200, 155.600],
+  ["M9", 313.200, 186.800],
+  ["M9", 313.200, 192.800],
+  ["M9", 313.200, 198.800],
+  ["M9", 356.400, 14.000],
+  ["M9", 356.400, 20.000],
+  ["M9", 356.400, 26.000],
+  ["M9", 356.400, 57.200],
+  ["M9", 356.400, 63.200],
+  ["M9", 356.400, 69.200],
+  ["M9", 356.400, 100.400],
+  ["M9", 356.400, 106.400],
+  ["M9", 356.400, 112.400],
+  ["M9", 356.400, 143.600],
+  ["M9", 356.400, 149.600],
+  ["M9", 356.400, 155.600],
+  ["M9", 356.400, 186.800],
+  ["M9", 356.400, 192.800],
+  ["M9", 356.400, 198.800],
+  ["M9", 399.600, 14.000],
+  ["M9", 399.600, 20.000],
+  ["M9", 399.600, 26.000],
+  ["M9", 399.600, 57.200],
+  ["M9", 399.600, 63.200],
+  ["M9", 399.600, 69.200],
+  ["M9", 399.600, 100.400],
+  ["M9", 399.600, 106.400],
+  ["M9", 399.600, 112.400],
+  ["M9", 399.600, 143.600],
+  ["M9", 399.600, 149.600],
+  ["M9", 399.600, 155.600],
+  ["M9", 399.600, 186.800],
+  ["M9", 399.600, 192.800],
+  ["M9", 399.600, 198.800],
 ]
 sources.VSS = [
   ["M9", 5.400, 35.600],

@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
@@ -373,10 +373,8 @@ estimate_parasitics -placement
 # Tile clock pins
 # ---------------------------------------------------------------------------
 
-# Each tile's clock pin hangs on its column's tap. With the tiles' own mean
-# latency the taps bring every tile within 25 ps of the top's registers.
-# Chains below the tap were too coarse (a BUFx4 stage adds about 50 ps), and
-# a pin on the branch above the tap came 46 ps early once routed.
+# Each tile's registers follow its clock pin by the mean latency of the
+# tile's timing view.
 foreach corner {slow fast} {
   set source [open $views/dmr_tile_$corner.latency]
   if {![regexp {mean_ps ([0-9.]+)} [read $source] whole tile_latency($corner)]} {
@@ -385,19 +383,130 @@ foreach corner {slow fast} {
   close $source
 }
 
+# The pin's arrival is taken without the constraints' derates, like the
+# registers' mean, as the middle of its early and late arrivals (the
+# derates are 0.95 and 1.05). Its late arrival alone put the tiles 13 to
+# 19 ps ahead of their place in the flat run (run R17).
 proc pin_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text whole early late]} {
     error "cts: no clock arrival at $pin"
   }
-  return $late
+  return [expr {($early + $late) / 2}]
 }
 
+proc tile_offset {tile corner} {
+  global tile_latency
+  expr {[pin_arrival $tile/clk $corner] + $tile_latency($corner) - [mean_latency clk $corner]}
+}
+
+# The tree below the taps came out from 390 to 480 ps deep at SS as the
+# placement changed, and the trunk's buffers land where the SRAM row leaves
+# room, up to 12 um from their places. Tiles hung on the taps then sat from
+# 6 ps early to 44 ps late once routed, a pin on the branch above the tap
+# came 46 ps early, and a tile's own buffer adds at least 28 ps (run R17).
+# So each tap's tree takes one more stage, a BUFx8 beside the tap, and
+# every tile is fed from its column's branch by a buffer beside the tap
+# and, where it is still over 20 ps early, a chain of BUFx4 ahead of its
+# pin. The last cell of each tile's chain is then sized to bring the tile
+# nearest the top's mean at SS. A BUFx4 stage spread the top's registers
+# from -44 to +44 ps, and a BUFx12f stage left the tiles up to 13 ps late.
+set stage_cell BUFx8_ASAP7_75t_R
+set tile_aim 0.0
+foreach net $tap_nets column {0 1 2 3} {
+  set tap [[$net getFirstOutput] getInst]
+  lassign [centre_of [$tap getBBox]] x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $stage_cell] clk_stage_$column]
+  place_inst -name clk_stage_$column -location [list $x $y]
+  set stage_net [odb::dbNet_create $block clk_stage_${column}_out]
+  $stage_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $stage_net
+  }
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $stage_net
+  set_dont_touch [get_cells clk_stage_$column]
+}
+
+set last_cell [dict create]
 foreach iterm $tile_pins {
+  set tile [[$iterm getInst] getName]
   set column [lsearch -exact $tap_x [format %.3f [lindex [centre_of [$iterm getBBox]] 0]]]
-  $iterm connect [lindex $tap_nets $column]
+  set tap [[[lindex $tap_nets $column] getFirstOutput] getInst]
+  set branch [[$tap findITerm A] getNet]
+  lassign [centre_of [$tap getBBox]] x y
+  set name tile_clk_$tile
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+  place_inst -name $name -location [list $x $y]
+  $branch setDoNotTouch 0
+  [$buffer findITerm A] connect $branch
+  $branch setDoNotTouch 1
+  set tile_net [odb::dbNet_create $block $name]
+  $tile_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tile_net
+  $iterm connect $tile_net
+  set_dont_touch [get_cells $name]
+  dict set last_cell $tile $name
 }
 estimate_parasitics -placement
+
+set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+                BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+foreach iterm $tile_pins {
+  set tile [[$iterm getInst] getName]
+  lassign [centre_of [$iterm getBBox]] pin_x pin_y
+  if {$pin_y > $spine_middle} {
+    set chain_y [expr {$spine_top - 3.0}]
+  } else {
+    set chain_y [expr {$spine_bottom + 3.0}]
+  }
+  set stage 0
+  while {[tile_offset $tile slow] < $tile_aim - 20.0} {
+    if {$stage >= 6} {
+      error "cts: $tile is still early after 6 stages"
+    }
+    set name tile_clk_${tile}_$stage
+    set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $tile/clk] \
+                      -location [list $pin_x $chain_y] -buffer_name $name -net_name $name]
+    dict set last_cell $tile [get_full_name [get_cells -of_objects [get_pins -of_objects \
+                               [get_nets -of_objects [get_pins $tile/clk]] -filter "direction == output"]]]
+    estimate_parasitics -placement
+    incr stage
+  }
+}
+
+# Two rounds, since each tile's last cell moves the others a little
+foreach round {1 2} {
+  dict for {tile cell} $last_cell {
+    unset_dont_touch [get_cells $cell]
+    set best_cell [get_property [get_cells $cell] ref_name]
+    set best_offset [tile_offset $tile slow]
+    foreach master $trim_cells {
+      replace_cell [get_cells $cell] $master
+      estimate_parasitics -placement
+      set trial [tile_offset $tile slow]
+      if {abs($trial - $tile_aim) < abs($best_offset - $tile_aim)} {
+        set best_cell $master
+        set best_offset $trial
+      }
+    }
+    replace_cell [get_cells $cell] $best_cell
+    set_dont_touch [get_cells $cell]
+    estimate_parasitics -placement
+  }
+}
+dict for {tile cell} $last_cell {
+  puts [format "clocks: %s from the branch, last %s, registers %+.1f ps (slow) and %+.1f ps (fast) from the top's mean" \
+          $tile [get_property [get_cells $cell] ref_name] [tile_offset $tile slow] [tile_offset $tile fast]]
+}
 
 # The AXI4-Lite tree is a few levels deep, against the trunk and taps of
 # clk. A chain of buffers at its root, in the east end of the spine above

@@ -18,16 +18,40 @@ set spine_top    [[odb::dbDoubleProperty_find $block spine_top] getValue]
 # Spine rows get M1 and M2 rails, M5 straps and M6 straps, the M6 straps
 # within the spine only, since M6 over the tiles' bands carries the top's
 # buses. M7 crosses every tile and meets its M6 supply pins, and the M8/M9
-# mesh feeds M7 from the bumps. Both nets of a layer alternate at half its
-# pitch. M8 at 10.8 um keeps the M7 runs over the tiles short, and M9 at
-# 3.2 um carries VSS to the rows beyond the last bump row; at 21.6 um and
-# 1.6 um the top's drop read 3.5% against its 2.25% (run R11). M5 at 2.7 um
-# per net keeps the M2 rails short where the bank slices' fenced registers
-# and the clock trunk draw most; at 5.4 um a rail there lost 10 mV.
+# mesh feeds M7 from the bumps. M5 at 2.7 um per net keeps the M2 rails
+# short where the bank slices' fenced registers and the clock trunk draw
+# most; at 5.4 um a rail there lost 10 mV.
+#
+# The drop analysis enters each tile's current at the middle of each of its
+# M6 pins, so the grid is built around the tiles' centre lines (run R16).
+# M7 repeats nine times a tile column, with a VDD strap over each tile's
+# centre line and its VSS strap beside it, and its V6 arrays take cuts at
+# the least pitch that the V6 spacing allows. M8 carries no signal, so it
+# runs at 5.4 um per net, and M9 keeps to the deck's 2.0 um width at 10.8
+# um per net. On the routed top of R15 the grid of R13 read 3.39% and
+# 3.43% by that analysis, and this grid 1.51% and 1.86%.
 set m6_pitch 5.4
 set m6_offset [expr {$spine_bottom + $m6_pitch / 4}]
 # The count is of strap pairs, one pitch apart
 set m6_count [expr {int(($spine_top - $m6_offset) / $m6_pitch)}]
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dmr_tile"} continue
+  set box [$inst getBBox]
+  lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set centres [lsort -real -unique $centres]
+if {[llength $centres] != 4} {
+  error "pdn: [llength $centres] tile columns, not 4"
+}
+set column_pitch [expr {([lindex $centres end] - [lindex $centres 0]) / 3}]
+set m7_width  0.544
+set m7_gap    0.3
+set m7_pitch  [expr {$column_pitch / 9}]
+set m7_offset [expr {fmod([lindex $centres 0] - $m7_width - $m7_gap / 2, $m7_pitch)}]
+set v6_cuts   {0.08 0.08}
 
 define_pdn_grid -name die -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
@@ -35,13 +59,13 @@ add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.12  -pitch 2.7  -spacing [expr {1.35 - 0.12}] -offset 0.675
 add_pdn_stripe -layer M6 -width 0.288 -pitch $m6_pitch -spacing [expr {$m6_pitch / 2 - 0.288}] \
   -offset $m6_offset -number_of_straps $m6_count
-add_pdn_stripe -layer M7 -width 0.544 -pitch 10.8 -spacing [expr {5.4 - 0.544}]  -offset 2.7
-add_pdn_stripe -layer M8 -width 1.6   -pitch 10.8 -spacing [expr {5.4 - 1.6}]    -offset 5.4
-add_pdn_stripe -layer M9 -width 3.2   -pitch 21.6 -spacing [expr {10.8 - 3.2}]   -offset 5.4
+add_pdn_stripe -layer M7 -width $m7_width -pitch $m7_pitch -spacing $m7_gap -offset $m7_offset
+add_pdn_stripe -layer M8 -width 1.6   -pitch 5.4  -spacing [expr {2.7 - 1.6}]    -offset 5.4
+add_pdn_stripe -layer M9 -width 2.0   -pitch 10.8 -spacing [expr {5.4 - 2.0}]    -offset 5.4
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}
-add_pdn_connect -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -layers {M6 M7} -cut_pitch $v6_cuts
 add_pdn_connect -layers {M7 M8}
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
@@ -58,7 +82,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 define_pdn_grid -name tile -macro -cells dmr_tile
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $v6_cuts
 
 pdngen
 
@@ -70,7 +94,6 @@ pdngen
 # tiles meets their pins, and their vias to M7 stand 8 nm from those of the
 # tile grid (V6 cut spacing). They feed nothing, so they go before placement,
 # with their M6 vias.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
 set low  [expr {round($spine_bottom * $dbu)}]
 set high [expr {round($spine_top * $dbu)}]

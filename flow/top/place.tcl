@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {fakeram* fakeregfile*}]
 
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------------
 # Global placement

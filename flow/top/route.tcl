@@ -19,7 +19,7 @@ set_dont_use $dont_use_cells
 
 # Signals and clocks route on M2 to M7, with M1 left to the cells' pins;
 # M8 and M9 carry only the power mesh.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ASAP7's technology LEF has no antenna rules, so no antenna repair runs
 

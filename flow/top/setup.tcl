@@ -11,8 +11,12 @@ set build $::env(BUILD_DIR)
 set views $::env(TILE_VIEWS)
 set_thread_count $::env(PNR_THREADS)
 
-# M8 and M9 carry the grid alone
+# M8 and M9 carry the grid alone. The trunk and the upper levels of the
+# clock trees keep to M4 to M7: on M2 and M3 at global route the trunk's
+# west branch took 112 ps at FF against 91 ps for the east one, and the
+# chip reset's first register needed 150 ps of hold buffers at SS (run R17).
 set signal_layers M2-M7
+set clock_layers  M4-M7
 
 # ---------------------------------------------------------------------------
 # Libraries
