@@ -448,7 +448,7 @@ foreach iterm $tile_pins {
   $branch setDoNotTouch 0
   [$buffer findITerm A] connect $branch
   $branch setDoNotTouch 1
-  set tile_net [odb::dbNet_create $block $name]
+  set tile_net [odb::dbNet_create $block ${name}_out]
   $tile_net setSigType CLOCK
   [$buffer findITerm Y] connect $tile_net
   $iterm connect $tile_net
