@@ -75,6 +75,62 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 read_sdc $::env(SDC)
+
+# Slew at register clock pins and on the scan enable, on extracted wires.
+# The sign-off reads these nets from its own extraction 5 to 12% slower than
+# this session: in R17 a clock gate's net over 108 um read 61.0 ps at TT
+# against 60 ps, and two scan enable nets of 247 and 326 um read 337 and
+# 351 ps at SS against 320 ps. Nets over 55 ps (clock) or 250 ps (scan
+# enable) at SS here get a buffer that drives their slow pins from the
+# middle of them. Resizing and buffering every net over its limit
+# touched 2,259 nets and cost 180 ps of setup.
+proc slow_pins {pins limit} {
+  set found [dict create]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      dict lappend found [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $found
+}
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend register_clock_pins $pin
+  }
+}
+set scan_enable_pins {}
+foreach net [get_nets scan_en*] {
+  lappend scan_enable_pins {*}[get_pins -of_objects $net -filter "direction == input"]
+}
+set fixes [list [slow_pins $register_clock_pins 55.0] BUFx4_ASAP7_75t_R \
+                [slow_pins $scan_enable_pins 250.0] BUFx12f_ASAP7_75t_R]
+set index 0
+global_route -start_incremental
+foreach {nets cell} $fixes {
+  dict for {net pins} $nets {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [centre_of [[sta::sta_to_db_pin $pin] getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                      -buffer_name slew_fix_$index -net_name slew_fix_$index]
+    puts "route: $net, [llength $pins] pins behind a $cell"
+    incr index
+  }
+}
+detailed_placement
+global_route -end_incremental
+if {$index > 0} {
+  detailed_route -output_drc $build/route_drc.rpt -verbose 1
+  extract_parasitics -for_timing
+  read_sdc $::env(SDC)
+}
 repair_routed_timing -skip_design -rounds 2 -hold_margin 15 \
   -route_args [list -output_drc $build/route_drc.rpt]
 global_connect
