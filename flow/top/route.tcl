@@ -76,13 +76,14 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 read_sdc $::env(SDC)
 
-# Slew at register clock pins and on the scan enable, on extracted wires.
-# The sign-off reads these nets from its own extraction 5 to 12% slower than
-# this session: in R17 a clock gate's net over 108 um read 61.0 ps at TT
-# against 60 ps, and two scan enable nets of 247 and 326 um read 337 and
-# 351 ps at SS against 320 ps. Nets over 55 ps (clock) or 250 ps (scan
-# enable) at SS here get a buffer that drives their slow pins from the
-# middle of them. Resizing and buffering every net over its limit
+# Slew at register clock pins and at every input, on extracted wires, with
+# the scan enable's case analysis taken off, since the sign-off judges its
+# nets too. In R17 the sign-off read a clock gate's net of 108 um at
+# 61.0 ps (TT) against 60 ps, a scan enable leaf of 247 um behind a BUFx4 at
+# 351 ps (SS) and a data pin at 320.1 ps against 320 ps; this session read
+# 63.9, 356.6 and 329.4 ps at SS. Nets with register clock pins over 55 ps
+# or any input over 270 ps at SS get a buffer halfway from their driver to
+# the middle of those pins. Resizing and buffering every net over its limit
 # touched 2,259 nets and cost 180 ps of setup.
 proc slow_pins {pins limit} {
   set found [dict create]
@@ -100,12 +101,9 @@ foreach pin [all_registers -clock_pins] {
     lappend register_clock_pins $pin
   }
 }
-set scan_enable_pins {}
-foreach net [get_nets scan_en*] {
-  lappend scan_enable_pins {*}[get_pins -of_objects $net -filter "direction == input"]
-}
+unset_case_analysis [get_ports scan_en]
 set fixes [list [slow_pins $register_clock_pins 55.0] BUFx4_ASAP7_75t_R \
-                [slow_pins $scan_enable_pins 250.0] BUFx12f_ASAP7_75t_R]
+                [slow_pins [get_pins -hierarchical * -filter "direction == input"] 270.0] BUFx12f_ASAP7_75t_R]
 set index 0
 global_route -start_incremental
 foreach {nets cell} $fixes {
@@ -117,15 +115,29 @@ foreach {nets cell} $fixes {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-                      -buffer_name slew_fix_$index -net_name slew_fix_$index]
+    set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      set driver_x [expr {$sum_x / [llength $pins]}]
+      set driver_y [expr {$sum_y / [llength $pins]}]
+    } else {
+      lassign [centre_of [$driver getBBox]] driver_x driver_y
+    }
+    set location [list [expr {($driver_x + $sum_x / [llength $pins]) / 2}] \
+                       [expr {($driver_y + $sum_y / [llength $pins]) / 2}]]
+    # A load or net under dont_touch (the trunk, the tile chains) is left
+    if {[catch {insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                  -buffer_name slew_fix_$index -net_name slew_fix_$index} buffer]} {
+      puts "route: $net left as it is, [llength $pins] slow pins ($buffer)"
+      continue
+    }
+    set_dont_touch $buffer
     puts "route: $net, [llength $pins] pins behind a $cell"
     incr index
   }
 }
 detailed_placement
 global_route -end_incremental
+read_sdc $::env(SDC)
 if {$index > 0} {
   detailed_route -output_drc $build/route_drc.rpt -verbose 1
   extract_parasitics -for_timing
