@@ -82,8 +82,10 @@ read_sdc $::env(SDC)
 # 61.0 ps (TT) against 60 ps, a scan enable leaf of 247 um behind a BUFx4 at
 # 351 ps (SS) and a data pin at 320.1 ps against 320 ps; this session read
 # 63.9, 356.6 and 329.4 ps at SS. Nets with register clock pins over 55 ps
-# or any input over 270 ps at SS get a buffer halfway from their driver to
-# the middle of those pins. Resizing and buffering every net over its limit
+# at SS get a BUFx4 in the middle of those pins, and nets with any input
+# over 270 ps a BUFx12f halfway from their driver to them. Placed halfway,
+# a clock net's buffer was legalised next to its clock gate and left one
+# register at 83 ps. Resizing and buffering every net over its limit
 # touched 2,259 nets and cost 180 ps of setup.
 proc slow_pins {pins limit} {
   set found [dict create]
@@ -102,11 +104,11 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 unset_case_analysis [get_ports scan_en]
-set fixes [list [slow_pins $register_clock_pins 55.0] BUFx4_ASAP7_75t_R \
-                [slow_pins [get_pins -hierarchical * -filter "direction == input"] 270.0] BUFx12f_ASAP7_75t_R]
+set fixes [list [slow_pins $register_clock_pins 55.0] BUFx4_ASAP7_75t_R 0.0 \
+                [slow_pins [get_pins -hierarchical * -filter "direction == input"] 270.0] BUFx12f_ASAP7_75t_R 0.5]
 set index 0
 global_route -start_incremental
-foreach {nets cell} $fixes {
+foreach {nets cell share} $fixes {
   dict for {net pins} $nets {
     set sum_x 0.0
     set sum_y 0.0
@@ -122,8 +124,10 @@ foreach {nets cell} $fixes {
     } else {
       lassign [centre_of [$driver getBBox]] driver_x driver_y
     }
-    set location [list [expr {($driver_x + $sum_x / [llength $pins]) / 2}] \
-                       [expr {($driver_y + $sum_y / [llength $pins]) / 2}]]
+    set middle_x [expr {$sum_x / [llength $pins]}]
+    set middle_y [expr {$sum_y / [llength $pins]}]
+    set location [list [expr {$middle_x + $share * ($driver_x - $middle_x)}] \
+                       [expr {$middle_y + $share * ($driver_y - $middle_y)}]]
     # A load or net under dont_touch (the trunk, the tile chains) is left
     if {[catch {insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
                   -buffer_name slew_fix_$index -net_name slew_fix_$index} buffer]} {
