@@ -15,7 +15,7 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. The first review of the
 plan gave findings 1 to 11. A second review of the revised plan gave findings
 12 to 15. A review of the layouts of R04 to R09 against the specification
-gave findings 16 to 21, and the work of R15 gave findings 22 to 24, which R16 took up again. Every fix has been checked against the specification, and the
+gave findings 16 to 21, the work of R15 gave findings 22 to 24, which R16 took up again, and the work of R17 gave findings 25 and 26. Every fix has been checked against the specification, and the
 section that carries it is named in the table. Findings 8 to 10 are fixed in
 the floorplan and power plan, which the specification does not yet contain.
 
@@ -162,12 +162,15 @@ covers each one.
    |     |                                        |          | 10.8 um, M9 of 3.2 um and spine M5   |                                  |
    |     |                                        |          | at 2.7 um per net.                   |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
-   | 20  | Tile register means sat -10.7 to +65.2 | Serious  | The tile views are timed on their    | R13 section 3; flat timing and   |
-   |     | ps from the top's registers at SS, so  |          | extracted wires and give the         | clock balance, 40 of 40 pass.    |
-   |     | flat port paths could not be judged.   |          | registers' mean latency; each tile   |                                  |
-   |     |                                        |          | hangs directly on its column's tap.  |                                  |
-   |     |                                        |          | Target 25 ps,                        |                                  |
-   |     |                                        |          | specification, section 12.           |                                  |
+   | 20  | Tile register means sat -10.7 to +65.2 | Serious  | The tile views are timed on their    | R13 section 3, R17 sections 3    |
+   |     | ps from the top's registers at SS, so  |          | extracted wires and give the         | and 4; flat run 40 of 40, tiles  |
+   |     | flat port paths could not be judged.   |          | registers' mean latency. Each tile   | -9.4 to +1.1 ps at SS and +6.2   |
+   |     |                                        |          | is fed from its column's branch by a | to +12.4 ps at FF. Passes.       |
+   |     |                                        |          | buffer of its own and, where needed, |                                  |
+   |     |                                        |          | a short chain, the last cell sized   |                                  |
+   |     |                                        |          | to bring the tile to the top's mean  |                                  |
+   |     |                                        |          | read without derates (R17). Target   |                                  |
+   |     |                                        |          | 25 ps, specification, section 12.    |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 21  | Scan enable slew of 723 ps at 17 pins, | Moderate | Scan enable tree of BUFx12f at       | Sign-off electrical (13 of 13)   |
    |     | 28 ports without a buffer, one input   |          | fanout four above its leaves; every  | and clocks of R13's layout.      |
@@ -175,20 +178,20 @@ covers each one.
    |     | their limits.                          |          | stream input's registers left the    |                                  |
    |     |                                        |          | gated branches.                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
-   | 22  | The sign-off's drop check puts each    | Moderate | Grids read by the sign-off's own     | R15 sections 3 and 4, R16        |
-   |     | tile's current at the middle of each   |          | script on the routed top. A VDD M7   | sections 4 to 6. Open            |
-   |     | M6 pin, on the tile's centre line, and |          | strap over each tile's centre line,  | (signoff/pending).               |
-   |     | reads 3.39% and 3.43% where the own    |          | dense V6 cuts, M8 at 5.4 um and M9   |                                  |
-   |     | check over the pins reads 1.54% and    |          | of 2.0 um meet it (1.50% and 1.92%), |                                  |
-   |     | 1.67%.                                 |          | but three layouts with such grids    |                                  |
-   |     |                                        |          | missed setup at global route by 37.5 |                                  |
-   |     |                                        |          | to 82.5 ps. The grid of R13 stays.   |                                  |
+   | 22  | The sign-off's drop check puts each    | Moderate | The top's M7 runs in pairs at a      | R15, R16 sections 4 to 6, R17.   |
+   |     | tile's current at the middle of each   |          | ninth of the tile column pitch, with | The sign-off reads 1.52% and     |
+   |     | M6 pin, on the tile's centre line, and |          | a VDD strap over each tile's centre  | 1.93% before the ECO. Passes.    |
+   |     | read 3.39% and 3.43% on the grid of    |          | line, V6 cuts at 0.08 um, M8 at 5.4  |                                  |
+   |     | R13, where the own check over the pins |          | um per net and M9 of 2.0 um at 10.8  |                                  |
+   |     | read 1.54% and 1.67%.                  |          | um per net (grid f of R16). The      |                                  |
+   |     |                                        |          | layouts met timing once the clock    |                                  |
+   |     |                                        |          | flow was mended (finding 25).        |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
-   | 23  | The top's M9 straps are 3.2 um wide,   | Minor    | Grids with M9 of 2.0 um at 10.8 um   | R15 sections 4 and 5, R16        |
-   |     | above the 2.0 um that the deck's rule  |          | per net routed clean (R15, v11) or   | section 6. Open.                 |
-   |     | M9.W.5 states; its check flags only    |          | read within the drop limit (R16,     |                                  |
-   |     | widths above 4 um, so the sign-off's   |          | grids f and i), but none of those    |                                  |
-   |     | drc passes.                            |          | layouts met timing.                  |                                  |
+   | 23  | The top's M9 straps were 3.2 um wide,  | Minor    | M9 of 2.0 um at 10.8 um per net, in  | R15 sections 4 and 5, R16        |
+   |     | above the 2.0 um that the deck's rule  |          | the grid of R17.                     | section 5, R17. Passes.          |
+   |     | M9.W.5 states; its check flags only    |          |                                      |                                  |
+   |     | widths above 4 um, so the sign-off's   |          |                                      |                                  |
+   |     | drc passed.                            |          |                                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
    | 24  | After the Vt ECO the flat run of the   | Serious  | Each ECO round ends with a flat      | R16 sections 2 and 3; flat run   |
    |     | top with its tiles missed setup by     |          | session of the top and its tiles at  | after the ECO, 8 of 8 slacks and |
@@ -197,6 +200,24 @@ covers each one.
    |     | swaps in its own session only.         |          | swap keeps its old master in the     |                                  |
    |     |                                        |          | next round. The flat sessions read   |                                  |
    |     |                                        |          | the wires before the constraints.    |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 25  | The top's tree came out 390 to 480 ps  | Serious  | The clock trunk and the upper tree   | R17 sections 2 to 4. The layout  |
+   |     | deep as the placement changed, and its |          | levels keep to M4 to M7 in every     | of R17 routes with setup +11.5   |
+   |     | trunk routed on M2 and M3 at global    |          | stage. Each tap drives one more      | ps, and its flat run passes 8 of |
+   |     | route. The tile pins were read with    |          | BUFx8 stage, and each tile is fed    | 8 slack and 40 of 40 balance     |
+   |     | the late derate against the registers' |          | from its branch by a buffer sized to | items. Passes.                   |
+   |     | nominal mean. Layouts with new grids   |          | the top's mean, read as the middle   |                                  |
+   |     | missed setup by up to 82.5 ps, and     |          | of early and late arrivals.          |                                  |
+   |     | tiles sat from 6 ps early to 44 ps     |          |                                      |                                  |
+   |     | late in the flat run.                  |          |                                      |                                  |
+   +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
+   | 26  | The sign-off reads routed slews 5 to   | Moderate | The route stage buffers nets with    | R17 section 6; sign-off          |
+   |     | 12% above the flow's extraction, and   |          | register clock pins over 55 ps or    | electrical and clocks of the     |
+   |     | judges the scan enable's nets that     |          | any input over 270 ps at SS on       | top.                             |
+   |     | case analysis holds: a clock gate's    |          | extracted wires, with the scan       |                                  |
+   |     | net read 61.0 ps (TT) against 60 ps, a |          | enable's case analysis off, halfway  |                                  |
+   |     | scan enable leaf 351 ps and a data pin |          | from the driver to the slow pins.    |                                  |
+   |     | 320.1 ps (SS) against 320 ps.          |          |                                      |                                  |
    +-----+----------------------------------------+----------+--------------------------------------+----------------------------------+
 
 

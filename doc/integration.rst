@@ -16,8 +16,8 @@ holds the line buffers, the feeder, the confidence store and the register
 file in an SRAM spine that runs west to east across the middle. Four tiles
 of ``dmr_tile`` stand in a row above the spine and four below it. Each tile
 holds 36,322 placed cells after its Vt-recovery ECO (run R10), and the top
-holds 34,178 of its own after routing (run R13), so the block has about
-325,000 placed cells. The ports and registers are specified in Souris-DMR
+holds 33,313 of its own after routing (run R17), so the block has about
+324,000 placed cells. The ports and registers are specified in Souris-DMR
 ports and registers.
 
 The outline was fixed from the synthesized areas (Souris-DMR moire detector
@@ -71,12 +71,14 @@ at 100 MHz, in phase.
 
 ``clk`` enters on M7 at the south centre and feeds a trunk along the middle
 of the spine. The trunk has a root at the die centre, a west and an east
-branch that feed two taps each, and a tap under each tile column. Both tile
-clock pins of a column hang on that column's tap. The tree below the taps clocks the
-top's registers, and every SRAM clock pin has a buffer of its own beside
+branch that feed two taps each, and a tap under each tile column with one
+more stage beside it. Each tile clock pin has a buffer of its own beside its
+column's tap, fed from the branch, and where needed a short chain, sized to
+bring the tile's registers to the top's mean at SS (run R17). The tree below
+the taps clocks the top's registers, and every SRAM clock pin has a buffer of its own beside
 the leaf buffer of the registers nearest to it. ``s_axil_aclk`` has a small
-tree at the east end, behind a chain of 7 delay buffers at its root that
-brings its registers to the mean arrival of ``clk`` at SS (run R13).
+tree at the east end, behind a chain of 9 delay buffers at its root that
+brings its registers to the mean arrival of ``clk`` at SS (run R17).
 
 Inside a tile, the registers follow the tile's clock pin by the insertion
 delay of its own tree. The tile's latency files give the figures below for
@@ -221,9 +223,9 @@ carry the top's chain j and the chains of ``u_tile_j`` and ``u_tile_(j+4)``
 (section 8). The AXI4-Lite pins stand under the east half of column 3,
 near the register file.
 
-The supply pins are the M9 straps of the top's grid, 19 of each net over the
-whole height of the die, 3.2 um wide. The ``VSS`` straps are centred at
-x = 5.4 um and every 21.6 um after it, and the ``VDD`` straps 10.8 um east
+The supply pins are the M9 straps of the top's grid, 38 of each net over the
+whole height of the die, 2.0 um wide. The ``VSS`` straps are centred at
+x = 5.4 um and every 10.8 um after it, and the ``VDD`` straps 5.4 um east
 of them. Both pins also carry short shapes on M1, M2, M6 and M8 at the west
 and east edges, where the straps of those layers end.
 
@@ -271,9 +273,12 @@ it puts no power on M6 over the bands.
 7. Power
 ========
 
-The top's grid is listed below. Each layer's two nets alternate at half its
-pitch per net. M7 crosses every tile and meets the tile's M6 supply pins
-through V6 arrays, and the M8 and M9 mesh feeds M7 from the bumps.
+The top's grid is listed below. On M5, M6, M8 and M9 the two nets
+alternate at half the pitch per net. M7 runs in pairs, a ``VSS`` strap
+0.3 um west of each ``VDD`` strap, at a ninth of the tile column pitch, so
+that a ``VDD`` strap lies over each tile's centre line. M7 crosses every
+tile and meets the tile's M6 supply pins through V6 arrays with cuts at
+0.08 um, and the M8 and M9 mesh feeds M7 from the bumps.
 
 .. table:: Top power grid
 
@@ -284,9 +289,9 @@ through V6 arrays, and the M8 and M9 mesh feeds M7 from the bumps.
    M2     0.018       0.54 um         Spine rows
    M5     0.12        2.7 um          Spine, and over each SRAM to its M4 supply pins
    M6     0.288       5.4 um          Spine only
-   M7     0.544       10.8 um         Whole die
-   M8     1.6         10.8 um         Whole die
-   M9     3.2         21.6 um         Whole die, as the supply pins
+   M7     0.544       11.415 um       Whole die
+   M8     1.6         5.4 um          Whole die
+   M9     2.0         10.8 um         Whole die, as the supply pins
    =====  ==========  ==============  ==================================================
 
 The tile's grid has M1 and M2 rails, M5 straps of 0.6 um at 5.4 um per net
@@ -305,7 +310,7 @@ below. They stand in ``signoff/souris_dmr.bumps.toml``, which
    Bump pitch                       43.2 um in both directions, for each rail
    Row offset between the rails     Half a pitch (21.6 um)
    First row                        y = 20.0 um for ``VDD``, 41.6 um for ``VSS``
-   Columns                          Every second M9 strap of the rail
+   Columns                          Every fourth M9 strap of the rail
    Pad                              16 um wide, over one M9 strap of its rail
    Feed points                      3 a bump, at the pad centre and 6 um either
                                     side of it along the strap
@@ -327,19 +332,18 @@ split between them as listed below with the figures read so far.
    =====  ======  ======================================  =============================================
    Level  Share   Path                                    Figure
    =====  ======  ======================================  =============================================
-   Top    2.25%   Bumps to the tile supply pins and to    Own check on the routed top after its ECO,
-                  the spine's cells and macros            ``VDD`` 1.54% and ``VSS`` 1.67% (run R14),
-                                                          estimate
+   Top    2.25%   Bumps to the tile supply pins and to    Sign-off after the ECO, ``VDD`` 1.50% and
+                  the spine's cells and macros            ``VSS`` 1.91%, own check ``VDD`` 1.10% and
+                                                          ``VSS`` 1.22% (run R17), estimates
    Tile   0.75%   Tile supply pins to the tile's cells    ``VDD`` 0.58% (run R08)
    =====  ======  ======================================  =============================================
 
-The top's figure rests on the SRAM estimates and on the tile's abstract,
-with each tile's current spread over its M6 supply pins, and takes the
-sign-off power run's figure of every cell. The sign-off's drop check puts
-each tile's current at the middle of each of its M6 pins, on the tile's
-centre line, and reads 3.39% and 3.43%. Grids that meet that model within
-the deck's rules exist (run R16), but the layouts built with them missed
-timing, so the item stays open in the project's list (runs R15 and R16).
+The top's figures rest on the SRAM estimates and on the tile's abstract,
+and take the sign-off power run's figure of every cell. The sign-off's drop
+check puts each tile's current at the middle of each of its M6 pins, on
+the tile's centre line, and the top's grid puts a ``VDD`` M7 strap over
+that line (run R17). The own check spreads each tile's current over its M6
+supply pins.
 
 The power figures behind the drop analysis are listed below, with the
 tile's after its ECO. All are at TT.
@@ -429,10 +433,10 @@ The tile's ECO (run R16) kept 5,415 swaps. Its figures are listed below.
    ====================================  ===============  ===============
 
 Every sign-off check that ran on the tile after its ECO passed. The top's
-ECO (run R16) kept 4,276 swaps, took the top from 81.4% to 93.5% RVT by
-count and its own cells' TT leakage from 117.49 to 30.67 uW, and left the
-top's sign-off setup at +0.8 ps and hold at +12.3 ps. The flat run of both
-post-ECO levels meets setup by 5.0 ps at SS.
+ECO (run R17) kept 4,644 swaps, took the top from 81.3% to 94.3% RVT by
+count and its own cells' TT leakage from 132.18 to 28.77 uW, and left the
+top's sign-off setup at +1.0 ps and hold at +13.0 ps. The flat run of both
+post-ECO levels meets setup by 4.4 ps at SS.
 
 10. Hand-off views
 ==================
@@ -476,8 +480,8 @@ views, the kit's cell libraries and the SRAMs' typical views. The kit has
 no GDS of the SRAMs, so they stay empty cells under their names in the top's
 GDS. The SDC files read the sign-off installation's procedures that find
 the register nearest the mean clock arrival, so a chip flow that reads them
-needs those procedures. The views have not been built for the present top,
-because its ECO has not run.
+needs those procedures. The views were built by ``make handoff`` from the
+layouts of run R17.
 
 11. Not checked
 ===============

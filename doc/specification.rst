@@ -684,12 +684,14 @@ from a strap of its net. They take 6% of the band's M6 tracks, and the top's
 M7 meets them as it meets the other supply pins. M5 takes rectangles only,
 so each strap keeps one width over its whole length.
 
-The top's grid adds M7 straps of 0.544 um at a 10.8 um pitch, M8 straps of
-1.6 um at 10.8 um per net and M9 straps of 3.2 um at 21.6 um per net,
-stacked down to the tiles' M6 pins and to the spine's own straps, with M5
-straps over the SRAMs. The M8 pitch keeps the M7 runs over the tiles
-short, and the wide M9 carries the rail past the last row of its bumps
-(run R11). Supply
+The top's grid adds M7 straps of 0.544 um in pairs at a ninth of the tile
+column pitch (11.415 um), with a ``VDD`` strap over each tile's centre
+line, M8 straps of 1.6 um at 5.4 um per net and M9 straps of 2.0 um at
+10.8 um per net, stacked down to the tiles' M6 pins and to the spine's own
+straps, with M5 straps over the SRAMs. The sign-off's drop analysis enters
+each tile's current at the middle of its M6 pins, on the tile's centre
+line, which the M7 pairs meet, and the dense M8 and M9 carry the rail past
+the last row of its bumps (runs R16 and R17). Supply
 comes from bumps. Each rail has a bump array at a 43.2 um pitch in both
 directions, the two rails' rows half a pitch apart, and every bump is a
 16 um pad over one M9 strap of its rail, fed at three points along it
@@ -703,10 +705,13 @@ its core), and its own drop from its M6 pins is 0.58% on VDD (run R08).
 buffers, 140 in six levels, whose registers arrive on average 164.7 ps
 after the tile's clock pin at SS and 99.8 ps at FF, as the tile's extracted
 database gives them with a 40 ps edge at the pin. At the top, a trunk along
-the spine has a tap under each tile column. The tree below the taps clocks
-the top's registers, and the SRAM clock pins hang on that tree. Both tile
-clock pins of a column hang on its tap directly, which brings every tile
-within 25 ps of the top's registers. Port registers that the tree leaves
+the spine has a tap under each tile column, and each tap drives one more
+stage beside it. The tree below the taps clocks the top's registers, and
+the SRAM clock pins hang on that tree. Each tile clock pin is fed from its
+column's branch by a buffer beside the tap and, where the tile is still
+early, a short chain ahead of its pin, the last cell sized to bring the
+tile's registers to the top's mean at SS, which keeps every tile within
+25 ps of the top's registers (run R17). Port registers that the tree leaves
 over 12 ps late, where their data has 40 ps to spare, move up one stage.
 ``s_axil_aclk`` has a small tree at the east end, balanced against ``clk``
 at the shadow registers.
