@@ -235,3 +235,13 @@ The own checks were run on the same layouts with the results below.
    ======================================  ===========================================
 
 The tile's own checks of R16 stand, since its layouts are unchanged.
+
+10. Release runs
+================
+
+``signoff run --release`` was then run on both post-ECO configurations of
+these layouts, the tile first. ``dmr_tile_eco`` gave SIGNOFF PASS with 29
+checks passed, and ``souris_dmr_eco`` SIGNOFF PASS with 31 checks passed,
+``levels`` included. The command does not record a release run, so the
+recorded figures are those of the whole runs of section 9 and of R16's
+tile runs on the same GDS.

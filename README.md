@@ -12,79 +12,78 @@ colour difference, blended with the raw pixel by confidence. It runs at
 1.40 GHz in ASAP7 and sustains 8 samples per clock. The top `souris_dmr`
 holds the line buffers (16 SRAMs), the feeder, a two-port confidence store
 and the AXI4-Lite registers in a spine between two rows of four hardened
-tiles `dmr_tile`, one per 256-pixel lane.
+tiles `dmr_tile`, one per 256-pixel lane. This is release 1.0 of the
+block, with its figures from the layouts of commit db27851 (run R17).
 
 ![Top-level layout](doc/layout.png)
 
-The picture is the routed top with its eight tiles (run R13; the Vt ECO of
-R14 moves no cell), scaled by `make picture`; `doc/layout_tile.png` shows the
+The picture is the routed top with its eight tiles (run R17; the Vt ECO
+moves no cell), scaled by `make picture`; `doc/layout_tile.png` shows the
 routed tile.
 
 ## Targets and results
 
 The RTL is frozen at commit 8bdc924. The figures below come from the layouts
-that the flow builds from it at commit 0909217: the tile of R08 and the top of
-R13, whose final DEF files and the tile's GDS a clean clone rebuilt byte
-for byte (R16), and the Vt ECO of both levels with
-the flat check of R16. Each level was judged by a whole run of the sign-off
-command after its ECO (R16) and before it (R15, R16), and by the own checks.
-The tile is signed off before and after its ECO. The top is not: its whole
-runs fail only the static drop, which the command reads with each tile's
-current put at the middle of each of its pins. Grids within the deck's
-rules that meet that reading exist, but three layouts built with them
-missed timing at global route (R16), so the routed grid of R13 stays and
-the own check over the supply pins stands in. Figures of the top rest on
-the tile's views and the typical-only SRAM views, so they are estimates.
-Release 1.0 is not declared, since the top's drop item is open.
+that the flow builds from it at commit db27851: the tile of R08, rebuilt
+byte for byte in R16, the top of R17, and the Vt ECO of both levels. The
+top's grid puts a VDD M7 strap over each tile's centre line, where the
+sign-off's drop analysis enters each tile's current, and the clock flow
+balances each tile to the top's registers (R17). Each level was judged by
+whole runs of the sign-off command before and after its ECO, and by the own
+checks. Both levels give SIGNOFF PASS before and after their ECO. Figures
+of the top rest on the tile's views and the typical-only SRAM views, so
+they are estimates. Release 1.0 is declared on these layouts: the release
+runs of the post-ECO tile and top give SIGNOFF PASS (R17).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 8,000 samples per 1,000 clocks | 8,000 | bench `workload` |
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
-| Bench runs, bit-exact against the model | all pass | 11 of 11, and 15 of 15 sign-off bench items at the top | R14 |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07, R14 |
+| Bench runs, bit-exact against the model | all pass | 11 of 11, and 15 of 15 sign-off bench items at the top | R14, R17 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07, R17 |
 | Core clock, tile after ECO, sign-off | 714 ps at SS and FF | setup +7.0 ps, hold +10.0 ps | R16 |
 | Core clock, tile before ECO, sign-off | 714 ps at SS and FF | setup +12.3 ps, hold +9.5 ps | R15, R16 |
-| Core clock, top before ECO, sign-off | 714 ps at SS and FF | setup +11.2 ps, hold +12.3 ps, both modes | R15, R16 |
-| Core clock, top after ECO, sign-off | 714 ps at SS and FF | setup +0.8 ps, hold +12.3 ps, both modes | R16 |
-| Flat timing, top with eight tiles, port paths judged | no negative slack | before ECO setup +8.9 ps, hold +9.5 ps; after ECO setup +5.0 ps, hold +10.6 ps | R16 |
-| Clock balance, group means | within 25 ps of the top's registers | tiles -15.5 to +18.5 ps, SRAMs -4.0 to +2.8 ps | R13 |
-| Latest clock pin | at most 600 ps | 516.6 ps at SS | R13 |
-| Router markers, DRC, LVS, both levels | none | 0, pass, pass | R14 |
-| Static IR drop, tile | 0.75% | passes (R08: 0.58%) | R14 |
-| Static IR drop, top | 2.25% | own check 1.54% VDD, 1.67% VSS; the command reads 3.35% and 3.40% with each tile's current at the middle of its pins, open | R11, R14, R16 |
-| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top, before and after the ECO | R16 |
-| Equivalence with the RTL, own run | equivalent | both levels' post-ECO netlists and the top's routed one | R16 |
+| Core clock, top before ECO, sign-off | 714 ps at SS and FF | setup +11.1 ps, hold +13.1 ps, both modes | R17 |
+| Core clock, top after ECO, sign-off | 714 ps at SS and FF | setup +1.0 ps, hold +13.0 ps, both modes | R17 |
+| Flat timing, top with eight tiles, port paths judged | no negative slack | before ECO setup +9.0 ps, hold +9.5 ps; after ECO setup +4.4 ps, hold +10.6 ps | R17 |
+| Clock balance, group means | within 25 ps of the top's registers | tiles -9.3 to +1.0 ps at SS and +6.2 to +12.5 ps at FF, SRAMs +8.1 and -0.5 ps | R17 |
+| Latest clock pin | at most 600 ps | 533.6 ps at SS | R17 |
+| Router markers, DRC, LVS, both levels | none | 0, pass, pass | R16, R17 |
+| Static IR drop, tile | 0.75% | passes (R08: 0.58%) | R16 |
+| Static IR drop, top | 2.25% | sign-off VDD 1.50% and VSS 1.91% after the ECO, 1.52% and 1.93% before; own check over the supply pins VDD 1.10%, VSS 1.22% | R17 |
+| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top, before and after the ECO | R16, R17 |
+| Equivalence with the RTL, own run | equivalent | both levels' post-ECO netlists and the top's routed one | R16, R17 |
 | Tile cells | about 34,000 | 34,042 synthesized, 36,322 placed | R08 |
-| Top own cells | about 30,000 | 18,319 synthesized, 32,697 placed | R13 |
-| Die area goals | tile 7,455 um2, top 86,900 um2 | 7,426 um2 and 85,996 um2 (414.72 x 207.36 um) | R14 |
+| Top own cells | about 30,000 | 18,319 synthesized, 33,313 placed | R17 |
+| Die area goals | tile 7,455 um2, top 86,900 um2 | 7,426 um2 and 85,996 um2 (414.72 x 207.36 um) | R17 |
 | Starting utilization, tile | 68% | 68.0% | R03 |
 | Starting utilization, top spine | 62% | 57.4%, open: the 62% spine failed global routing three times | R13 |
-| SLVT share | at most 32% of cells at every stage | at most 11.9% | R13, R14 |
-| RVT share after recovery | at least 35% | tile 82.8%, top 93.5% | R16 |
-| TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 117.5 to 30.7 uW | R16 |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS before and after its ECO; top fails the drop only, before and after | R15, R16 |
-| Release 1.0 | release run at each level | not declared: the top's drop item is open (R15, on the ECO of R14: the tile's release run passed, the top's failed that item alone) | R15 |
+| SLVT share | at most 32% of cells at every stage | at most 11.0% | R17 |
+| RVT share after recovery | at least 35% | tile 82.8%, top 94.3% | R17 |
+| TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 132.2 to 28.8 uW | R17 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the tile and the top, before and after the ECO | R16, R17 |
+| Release 1.0 | release run at each level | release 1.0: SIGNOFF PASS under the release bars for `dmr_tile_eco` and `souris_dmr_eco` | R17 |
 
 ## Status
 
 Closed: the RTL of both levels (frozen), the testbench, constraints of both
 modes, synthesis, floorplan, grid, scan, placement, clock trees, routing,
 fill and GDS of both levels, the Vt-recovery ECO of both levels on their
-closed databases, the hand-off views, and the own checks: scan shift,
-the four-state reset check, flat timing with port paths and clock
-balance before and after the ECO,
-the top's static drop over its supply pins (`make ir-top`), Vt shares and
-leakage, and the floorplan and scan targets. The tile gives SIGNOFF
-PASS before and after its ECO.
+closed databases, the hand-off views, every sign-off item of both levels
+before and after the ECO, and the own checks: scan shift, the four-state
+reset check, flat timing with port paths and clock balance before and
+after the ECO, the top's static drop over its supply pins (`make ir-top`),
+Vt shares and leakage, and the floorplan and scan targets.
 
-Open, each in `signoff/pending` with its figure: the top's drop as the
-sign-off command reads it, with the own check standing in (R16 found grids
-that meet the command's reading, whose layouts missed timing three times);
-the top spine's utilization of 57.4% against 62%; release 1.0. Listed as a
-weakness: the top's M9 straps are 3.2 um wide, above the 2.0 um that the
-deck's rule M9.W.5 states, though its check flags only widths above 4 um
-(review finding 23).
+Open, in `signoff/pending` with its figure: the top spine's utilization of
+57.4% against 62%, an own target that the sign-off command does not
+measure.
+
+Weaknesses: after the Vt ECO the top keeps +1.0 ps of setup at the
+sign-off, on a path from `u_tile_0` to an output clock gate's enable, and
++4.4 ps in the flat run. The tiles' clock feed is sized on the tree
+stage's estimate, and routing moved the tiles' means by up to 10 ps
+against it (R17).
 
 ## Building
 
