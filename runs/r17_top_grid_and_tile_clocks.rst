@@ -245,3 +245,8 @@ checks passed, and ``souris_dmr_eco`` SIGNOFF PASS with 31 checks passed,
 ``levels`` included. The command does not record a release run, so the
 recorded figures are those of the whole runs of section 9 and of R16's
 tile runs on the same GDS.
+
+``.ci/run`` was then run on a clean clone of commit 28644b9 with an empty
+home folder. All 14 steps passed in 19 minutes, and the clone's final DEF
+of the top and GDS of the tile equal those of the build above byte for
+byte.
