@@ -5,6 +5,13 @@
 set eco_corners {slow typical fast}
 set eco_modes   {func shift}
 
+# Flat margins of both levels' checks, in the flow's terms: the flat run of
+# the post-ECO top with its eight post-ECO tiles must keep setup +7.0 ps and
+# hold +7.5 ps, 2 ps under the closed layouts' +9.0 ps and +9.5 ps, and the
+# checks keep 1 ps more.
+set flat_setup_margin 8.0
+set flat_hold_margin  8.5
+
 # Kit cells of one corner, by file
 proc kit_library_files {corner} {
   global platform corner_tag
@@ -153,15 +160,24 @@ proc swap_candidates {block leakage kept} {
 # ---------------------------------------------------------------------------
 
 # Pins whose slack a swap can change: the cell's own, the drivers of its
-# inputs, whose delay follows its input capacitance, and at a flop every
-# register on the same clock net, whose clock arrival follows the clock pin.
+# inputs, whose delay follows its input capacitance, the pins of its loads,
+# whose output slew is the worst over their inputs and so follows its own
+# output slew (run R18), and at a flop every register on the same clock
+# net, whose clock arrival follows the clock pin.
 proc local_pins {cell} {
   set pins [get_pins -of_objects $cell]
   set local $pins
   foreach pin $pins {
-    if {[get_property $pin direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
+    if {[get_property $pin direction] eq "output"} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[sta::is_clock $load]} continue
+        lappend local {*}[get_pins -of_objects [get_property $load instance]]
+      }
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       lappend local $driver
     }
@@ -175,12 +191,28 @@ proc local_pins {cell} {
 }
 
 # Instances that can change a path's slack: those on it, the other loads of
-# its nets, and the other registers on the clock nets of its two ends
+# its nets, the drivers of the other inputs of its cells, since a cell's
+# output slew is the worst over its inputs (run R18), and the other
+# registers on the clock nets of its two ends
 proc path_neighbours {path} {
   set pins {}
-  foreach point [get_property $path points] {
-    lappend pins [get_property $point pin]
+  set drivers {}
+  set points [get_property $path points]
+  foreach point [lrange $points 0 end-1] {
+    set pin [get_property $point pin]
+    lappend pins $pin
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+    if {[sta::is_clock $pin]} continue
+    foreach side [get_pins -of_objects [get_property $pin instance] -filter "direction == input"] {
+      if {$side eq $pin || [sta::is_clock $side]} continue
+      set net [get_nets -quiet -of_objects $side]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_property $driver instance]]
+      }
+    }
   }
+  lappend pins [get_property [lindex $points end] pin]
   foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
     if {[get_property $end is_port]} continue
     foreach pin [get_pins -of_objects [get_property $end instance]] {
@@ -189,7 +221,7 @@ proc path_neighbours {path} {
       }
     }
   }
-  set names {}
+  set names $drivers
   foreach pin $pins {
     if {[get_property $pin is_port]} continue
     set net [get_nets -quiet -of_objects $pin]

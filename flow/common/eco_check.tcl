@@ -10,6 +10,9 @@ set corner $::env(CORNER)
 set label  $::env(LABEL)
 set_thread_count $::env(PNR_THREADS)
 
+# Margins of the level's guard file
+source $::env(GUARD)
+
 # One corner alone, as the sign-off times it, so that no scene takes
 # another corner's clock latency or reference register
 set files [kit_library_files $corner]
@@ -29,22 +32,41 @@ report_scene_slack $label
 # Failing paths
 # ---------------------------------------------------------------------------
 
-# Every path under the margin is searched for swapped cells on it or beside
-# it, which the next round keeps at their old masters. A failing path
-# without one fails the check, since no back-off can mend it.
-set margin $::env(CHECK_MARGIN)
+# Every path under the margins is searched for swapped cells on it or
+# beside it, which the next round keeps at their old masters. The closed
+# database's paths under the margins are written with their slacks, and
+# after the ECO a path without a swapped cell passes only where its
+# endpoint is no worse than before. Any other failing path fails the
+# check, since no back-off can mend it.
+set margins [dict create max $check_setup_margin min $check_hold_margin]
 set swaps [dict create]
 if {$::env(SWAPS) ne ""} {
   set swaps [read_swaps $::env(SWAPS)]
 }
+set base [dict create]
+if {$::env(BASE_SLACKS) ne ""} {
+  set source [open $::env(BASE_SLACKS)]
+  while {[gets $source line] >= 0} {
+    lassign [split $line \t] key slack
+    dict set base $key $slack
+  }
+  close $source
+}
+set slacks [dict create]
 set named [dict create]
 set failing 0
+set unchanged 0
 set unmended 0
 foreach scene [get_scenes] {
   foreach side {max min} {
-    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max $margin \
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max [dict get $margins $side] \
                     -group_path_count 100000 -endpoint_path_count 4] {
       incr failing
+      set slack [get_property $path slack]
+      set key "[get_name $scene] $side [get_full_name [get_property $path endpoint]]"
+      if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+        dict set slacks $key $slack
+      }
       set found 0
       foreach name [path_neighbours $path] {
         if {[dict exists $swaps $name]} {
@@ -52,12 +74,21 @@ foreach scene [get_scenes] {
           set found 1
         }
       }
-      if {!$found} {
+      if {$found} continue
+      # 0.05 ps: the rounding of a slack written and read again
+      if {[dict exists $base $key] && $slack >= [dict get $base $key] - 0.05} {
+        incr unchanged
+      } else {
         incr unmended
       }
     }
   }
 }
+set target [open $::env(SLACKS) w]
+dict for {key slack} $slacks {
+  puts $target [format "%s\t%.3f" $key $slack]
+}
+close $target
 
 # Slew, capacitance and fanout limits, which a weaker cell can break. Pins
 # that missed a limit before the ECO too are told apart, and where a new
@@ -104,12 +135,14 @@ foreach name [dict keys $named] {
 }
 close $target
 
-puts [format "check: %s %s, %d paths under %.1f ps, %d limit misses (%d new), %d swapped cells on them, %d without one" \
-        $label $corner $failing $margin [llength $missed] $new_misses [dict size $named] $unmended]
+puts [format "check: %s %s, %d paths under %.1f ps setup or %.1f ps hold, %d limit misses (%d new), %d swapped cells on them, %d without one as before, %d without one and worse" \
+        $label $corner $failing $check_setup_margin $check_hold_margin [llength $missed] $new_misses \
+        [dict size $named] $unchanged $unmended]
 
 # The database before the ECO is only measured. After it, a path under the
-# margin or a new limit miss without a swapped cell fails the stage, while
-# misses that the closed database had already are left to the sign-off.
+# margins that got worse, or a new limit miss, without a swapped cell fails
+# the stage, while misses that the closed database had already are left to
+# the sign-off.
 if {$unmended > 0 && [dict size $swaps] > 0} {
   puts $limits
   error "check: $corner has failures that no back-off of swaps can mend"

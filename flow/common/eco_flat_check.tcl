@@ -4,7 +4,7 @@
 
 # Inputs come from the environment: CORNER, MODE, SDC (the top's),
 # TOP_NETLIST, TOP_SPEF, TILE_NETLIST, TILE_SPEF, LEVEL (tile or top),
-# SWAPS and BACKOFF of that level, CHECK_MARGIN and LABEL.
+# SWAPS and BACKOFF of that level, and LABEL.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/libraries.tcl
@@ -52,17 +52,15 @@ set_propagated_clock [all_clocks]
 # rounds did not converge (run R16). A failing path without a swap of the
 # level is only counted.
 set level $::env(LEVEL)
-set margin $::env(CHECK_MARGIN)
+set margins [dict create max $flat_setup_margin min $flat_hold_margin]
 set swaps [read_swaps $::env(SWAPS)]
 set named [dict create]
 set failing 0
 set foreign 0
-set worst 1e9
 foreach side {max min} {
-  foreach path [find_timing_paths -path_delay $side -slack_max $margin \
+  foreach path [find_timing_paths -path_delay $side -slack_max [dict get $margins $side] \
                   -group_path_count 100000 -endpoint_path_count 4] {
     incr failing
-    set worst [expr {min($worst, [get_property $path slack])}]
     set found 0
     set cells {}
     foreach name [path_neighbours $path] {
@@ -96,8 +94,6 @@ foreach name [dict keys $named] {
 }
 close $target
 
-if {$failing == 0} {
-  set worst [worst_slack -max]
-}
-puts [format "check: %s flat %s %s, %d paths under %.1f ps (worst %.1f ps), %d %s cells on them kept, %d without a swap" \
-        $label $mode $corner $failing $margin $worst [dict size $named] $level $foreign]
+puts [format "check: %s flat %s %s, %d paths under %.1f ps setup or %.1f ps hold (worst %.1f ps and %.1f ps), %d %s cells on them kept, %d without a swap" \
+        $label $mode $corner $failing $flat_setup_margin $flat_hold_margin [worst_slack -max] [worst_slack -min] \
+        [dict size $named] $level $foreign]

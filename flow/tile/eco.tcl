@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/common/eco.tcl
+source $flow_dir/tile/eco_guard.tcl
 
 # ---------------------------------------------------------------------------
 # Closed database and scenes
@@ -36,8 +37,9 @@ set leakage_start [total_leakage $block $leakage]
 # Cells that a failed check of an earlier round named keep their masters
 set kept [read_kept_cells $build/kept.txt]
 puts "eco: [dict size $kept] cells kept by earlier checks"
+puts [format "eco: guards of setup %.1f ps and hold %.1f ps" $eco_setup_guard $eco_hold_guard]
 
-set swaps [recover_in_passes $block $leakage $kept $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+set swaps [recover_in_passes $block $leakage $kept $eco_setup_guard $eco_hold_guard \
              $::env(ECO_PASSES)]
 write_swaps $build/swaps.tsv $swaps $leakage
 report_swaps $swaps

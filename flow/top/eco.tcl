@@ -7,6 +7,7 @@ source $flow_dir/common/libraries.tcl
 source $flow_dir/common/outline.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/eco.tcl
+source $flow_dir/top/eco_guard.tcl
 
 set build $::env(BUILD_DIR)
 set views $::env(TILE_VIEWS)
@@ -51,8 +52,9 @@ set leakage_start [total_leakage $block $leakage]
 # Cells that a failed check of an earlier round named keep their masters.
 set kept [read_kept_cells $build/kept.txt]
 puts "eco: [dict size $kept] cells kept by earlier checks"
+puts [format "eco: guards of setup %.1f ps and hold %.1f ps" $eco_setup_guard $eco_hold_guard]
 
-set swaps [recover_in_passes $block $leakage $kept $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+set swaps [recover_in_passes $block $leakage $kept $eco_setup_guard $eco_hold_guard \
              $::env(ECO_PASSES)]
 write_swaps $build/swaps.tsv $swaps $leakage
 report_swaps $swaps
