@@ -84,9 +84,32 @@ signoff:
 	for level in $(LEVELS) $(LEVELS:%=%_eco); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	for check in scan-shift-tile scan-shift-top xreset flat-timing flat-timing-eco ir-top vt-check floorplan-check slack-check; do \
+	for check in release-layouts scan-shift-tile scan-shift-top xreset flat-timing flat-timing-eco ir-top vt-check vt-eco \
+	             floorplan-check slack-check; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The layouts before the ECO are release 1.0's: each rebuilt file named in
+# RELEASE_FILES must carry its hash in runs/release_1.0.sha256
+RELEASE_HASHES = runs/release_1.0.sha256
+RELEASE_FILES ?= $(BUILD)/dmr_tile/layout/final.def $(BUILD)/dmr_tile/layout/final.gds \
+                 $(BUILD)/souris_dmr/layout/final.def $(BUILD)/souris_dmr/layout/final.gds
+
+HELP_TARGETS += release-layouts
+HELP_release-layouts = compare the rebuilt layouts before the ECO with release 1.0's, byte for byte
+
+.PHONY: release-layouts
+release-layouts:
+	@status=0; \
+	for file in $(RELEASE_FILES); do \
+	  name=build/$${file#$(BUILD)/}; \
+	  hash=$$(awk -v name=$$name '$$2 == name { print $$1 }' $(RELEASE_HASHES)); \
+	  if [ -z "$$hash" ]; then echo "FAIL  $$name has no hash of release 1.0"; status=1; \
+	  elif [ ! -f $$file ]; then echo "FAIL  $$file missing"; status=1; \
+	  elif [ "$$(sha256sum < $$file | cut -d' ' -f1)" != "$$hash" ]; then echo "FAIL  $$file differs from release 1.0"; status=1; \
+	  else echo "pass  $$file equals release 1.0"; fi; \
 	done; \
 	exit $$status
 

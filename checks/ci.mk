@@ -5,14 +5,15 @@
 CI_OUT   = $(BUILD)/ci
 KIT_LEF  = $(FLOW_HOME)/platforms/asap7/lef/*.lef
 
-HELP_TARGETS += ci checks-test floorplan-check vt-check slack-check
+HELP_TARGETS += ci checks-test floorplan-check vt-check vt-eco slack-check
 HELP_ci              = every CI step in order, ending in a pass and fail count
 HELP_checks-test     = show that the own checks fail on bad inputs
 HELP_floorplan-check = hold both placed layouts to the floorplan and scan targets
 HELP_vt-check        = Vt shares of both levels at every stage (SLVT at most 32%)
+HELP_vt-eco          = Vt shares by count and area and TT leakage of both levels before and after the ECO
 HELP_slack-check     = slack and router markers of both levels, unless listed as pending
 
-.PHONY: ci checks-test floorplan-check vt-check slack-check
+.PHONY: ci checks-test floorplan-check vt-check vt-eco slack-check
 
 # Placement, router markers and the final database at both corners
 slack-check:
@@ -41,6 +42,14 @@ VT_STAGES_souris_dmr = synth/synth.v layout/placed.def layout/4_cts.log layout/5
 vt-check:
 	python3 checks/vt_shares.py $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$(VT_STAGES_$(level))))
 
+# The Vt recovery of each level: RVT at least 35% and SLVT at most 32% of
+# the cells after it, and the leakage that it saved
+vt-eco:
+	python3 checks/leakage.py --min-rvt 35 dmr_tile_closed=$(BUILD)/dmr_tile/layout/final.def \
+	  dmr_tile_eco=$(BUILD)/dmr_tile/eco/eco.def
+	python3 checks/leakage.py --min-rvt 35 souris_dmr_closed=$(BUILD)/souris_dmr/layout/final.def \
+	  souris_dmr_eco=$(BUILD)/souris_dmr/eco/eco.def
+
 # Each step is name=command; the tally is the last line
 ci:
 	@checks/ci_steps.sh \
@@ -52,6 +61,7 @@ ci:
 	  "signoff-top=signoff run signoff/souris_dmr.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-top" \
 	  "synth=$(MAKE) --no-print-directory synth" \
 	  "layout=$(MAKE) --no-print-directory gds-tile views-tile final-top" \
+	  "release-layouts=$(MAKE) --no-print-directory release-layouts RELEASE_FILES='$(BUILD)/dmr_tile/layout/final.def $(BUILD)/dmr_tile/layout/final.gds $(BUILD)/souris_dmr/layout/final.def'" \
 	  "early=$(MAKE) --no-print-directory early" \
 	  "floorplan=$(MAKE) --no-print-directory floorplan-check" \
 	  "vt=$(MAKE) --no-print-directory vt-check" \
