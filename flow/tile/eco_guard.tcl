@@ -8,7 +8,8 @@
 # in this flow and in the sign-off, endpoint by endpoint. The sign-off's
 # extraction reads about 11% less wire capacitance, so its SS setup slack
 # came 1.7 ps or more above the flow's at every endpoint, and its FF hold
-# slack up to 2.3 ps below. The guards are in the flow's terms.
+# slack up to 2.3 ps below. The guards are in the flow's terms, with 0.9 ps
+# and 0.2 ps in hand.
 set eco_setup_guard 9.5
 set eco_hold_guard  10.0
 

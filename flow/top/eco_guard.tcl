@@ -10,7 +10,7 @@
 # capacitance) brings the capturing clock up to 5 ps earlier against the
 # launching one, so its SS setup slack came up to 5.8 ps below the flow's,
 # and its FF hold slack up to 6.7 ps below. The guards are in the flow's
-# terms, with about 1 ps in hand.
+# terms, with 1.1 ps and 0.7 ps in hand.
 set eco_setup_guard 16.0
 set eco_hold_guard  18.5
 
