@@ -22,8 +22,8 @@ dmr_tile_eco,excepted_endpoints,0
 dmr_tile_eco,exceptions,2
 dmr_tile_eco,hold_slack_ns,0.009976
 dmr_tile_eco,period_ns,0.714
-dmr_tile_eco,power_mw,34.6541
-dmr_tile_eco,setup_slack_ns,0.007019
+dmr_tile_eco,power_mw,34.6731
+dmr_tile_eco,setup_slack_ns,0.01189
 dmr_tile_eco,synth_cells,34042
 dmr_tile_eco,timed_endpoints,28798
 dmr_tile_eco,wire_length_um,137052
@@ -48,10 +48,10 @@ souris_dmr_eco,core_area_um2,20827.2
 souris_dmr_eco,die_area_um2,85996.3
 souris_dmr_eco,excepted_endpoints,0
 souris_dmr_eco,exceptions,2
-souris_dmr_eco,hold_slack_ns,0.013032
+souris_dmr_eco,hold_slack_ns,0.013102
 souris_dmr_eco,period_ns,0.714
-souris_dmr_eco,power_mw,395.278
-souris_dmr_eco,setup_slack_ns,0.000974
+souris_dmr_eco,power_mw,395.456
+souris_dmr_eco,setup_slack_ns,0.010911
 souris_dmr_eco,synth_cells,18319
 souris_dmr_eco,timed_endpoints,36146
 souris_dmr_eco,wire_length_um,667945
