@@ -407,36 +407,58 @@ the top.
 The ECO swaps LVT and SLVT logic cells for their RVT twins, or SLVT cells for
 their LVT twins, of the same function, size and pins. No cell moves, no net
 is routed again, and the clock tree buffers and clock gates keep their
-masters. A swap is kept only where setup keeps 5 ps at every corner and
-mode and hold keeps 5 ps or gets no worse. Each corner is then timed again
-alone, and the swaps on any path under 3 ps go back. The sign-off of each
+masters. Each level's guard, in ``flow/<level>/eco_guard.tcl``, sets the
+slack that a swap must leave at every corner and mode, setup and hold, in
+the flow's terms. The guards were set from an endpoint-by-endpoint
+comparison of the flow's timing with the sign-off's (run R18), so that
+each level keeps its closed sign-off slack less at most 2 ps. They are
+listed below.
+
+.. table:: ECO guards in the flow's terms
+
+   ============  ============  ===========  ======================================
+   Level         Setup guard   Hold guard   Reason
+   ============  ============  ===========  ======================================
+   ``dmr_tile``  9.5 ps        10.0 ps      sign-off reads setup 1.7 ps or more
+                                            above the flow, hold up to 2.3 ps
+                                            below
+   top           16.0 ps       18.5 ps      sign-off reads setup up to 5.8 ps and
+                                            hold up to 6.7 ps below the flow
+   ============  ============  ===========  ======================================
+
+A swap is judged at its own pins, at the drivers of its inputs and at the
+pins of its loads. Each corner is then timed again alone, and the swaps on
+or beside any path under the guard less 1 ps go back; a path without a
+swap passes only where it is no worse than before. The sign-off of each
 level after its ECO holds the ports, logic, placement, clock tree, pins,
 outline and every metal and via layer of the closed database, so the pin
 map and the abstracts of sections 5 and 6 hold after the ECO too.
 
 Each ECO round also times the level's swaps in a flat session of the top
-with its tiles at SS, and every cell of a flat path under 3 ps that holds a
-swap keeps its old master in the next round (run R16).
+with its tiles at SS and FF, and every cell of a flat path under 8.0 ps of
+setup or 8.5 ps of hold that holds a swap keeps its old master in the next
+round (runs R16 and R18).
 
-The tile's ECO (run R16) kept 5,415 swaps. Its figures are listed below.
+The tile's ECO (run R18) kept 5,154 swaps. Its figures are listed below.
 
-.. table:: Tile before and after its ECO (run R16)
+.. table:: Tile before and after its ECO (run R18)
 
    ====================================  ===============  ===============
    Figure                                Closed tile      After the ECO
    ====================================  ===============  ===============
-   RVT, LVT, SLVT by count (%)           69.6, 24.8, 5.6  82.8, 15.5, 1.7
-   Leakage, Liberty sum, TT              53.56 uW         30.38 uW
-   Leakage, sign-off power check, TT     38.7 uW          21.5 uW
-   Worst setup, ``func``, SS, sign-off   +12.3 ps         +7.0 ps
+   RVT, LVT, SLVT by count (%)           69.6, 24.8, 5.6  82.1, 16.0, 1.9
+   Leakage, Liberty sum, TT              53.56 uW         31.46 uW
+   Leakage, sign-off power check, TT     38.7 uW          22.3 uW
+   Worst setup, ``func``, SS, sign-off   +12.3 ps         +11.9 ps
    Worst hold, ``func``, FF, sign-off    +9.5 ps          +10.0 ps
    ====================================  ===============  ===============
 
 Every sign-off check that ran on the tile after its ECO passed. The top's
-ECO (run R17) kept 4,644 swaps, took the top from 81.3% to 94.3% RVT by
-count and its own cells' TT leakage from 132.18 to 28.77 uW, and left the
-top's sign-off setup at +1.0 ps and hold at +13.0 ps. The flat run of both
-post-ECO levels meets setup by 4.4 ps at SS.
+ECO (run R18) kept 4,419 swaps, took the top from 81.3% to 93.4% RVT by
+count and its own cells' TT leakage from 132.18 to 31.62 uW, and left the
+top's sign-off setup at +10.9 ps and hold at +13.1 ps. The flat run of both
+post-ECO levels reads setup +9.0 ps at SS and hold +10.6 ps at FF, as
+before the ECO.
 
 10. Hand-off views
 ==================

@@ -12,8 +12,9 @@ colour difference, blended with the raw pixel by confidence. It runs at
 1.40 GHz in ASAP7 and sustains 8 samples per clock. The top `souris_dmr`
 holds the line buffers (16 SRAMs), the feeder, a two-port confidence store
 and the AXI4-Lite registers in a spine between two rows of four hardened
-tiles `dmr_tile`, one per 256-pixel lane. This is release 1.0 of the
-block, with its figures from the layouts of commit db27851 (run R17).
+tiles `dmr_tile`, one per 256-pixel lane. This is release 1.1 of the
+block: the layouts of release 1.0 (commit db27851, run R17) with the Vt
+recovery of commit b55beaf (run R18).
 
 ![Top-level layout](doc/layout.png)
 
@@ -25,15 +26,16 @@ routed tile.
 
 The RTL is frozen at commit 8bdc924. The figures below come from the layouts
 that the flow builds from it at commit db27851: the tile of R08, rebuilt
-byte for byte in R16, the top of R17, and the Vt ECO of both levels. The
-top's grid puts a VDD M7 strap over each tile's centre line, where the
+byte for byte in R16, the top of R17, and the Vt ECO of both levels of
+commit b55beaf (R18). The top's grid puts a VDD M7 strap over each tile's centre line, where the
 sign-off's drop analysis enters each tile's current, and the clock flow
 balances each tile to the top's registers (R17). Each level was judged by
 whole runs of the sign-off command before and after its ECO, and by the own
 checks. Both levels give SIGNOFF PASS before and after their ECO. Figures
 of the top rest on the tile's views and the typical-only SRAM views, so
-they are estimates. Release 1.0 is declared on these layouts: the release
-runs of the post-ECO tile and top give SIGNOFF PASS (R17).
+they are estimates. Release 1.1 is declared on these layouts: the release
+runs of the post-ECO tile and top give SIGNOFF PASS (R18). Release 1.0's
+post-ECO figures stay in `runs/r17_top_grid_and_tile_clocks.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,28 +43,28 @@ runs of the post-ECO tile and top give SIGNOFF PASS (R17).
 | Latency, every pixel | at most 24 clocks | 23 | bench `workload` |
 | Bench runs, bit-exact against the model | all pass | 11 of 11, and 15 of 15 sign-off bench items at the top | R14, R17 |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | R07, R17 |
-| Core clock, tile after ECO, sign-off | 714 ps at SS and FF | setup +7.0 ps, hold +10.0 ps | R16 |
+| Core clock, tile after ECO, sign-off | 714 ps at SS and FF, at most 2 ps under the closed tile | setup +11.9 ps, hold +10.0 ps | R18 |
 | Core clock, tile before ECO, sign-off | 714 ps at SS and FF | setup +12.3 ps, hold +9.5 ps | R15, R16 |
 | Core clock, top before ECO, sign-off | 714 ps at SS and FF | setup +11.1 ps, hold +13.1 ps, both modes | R17 |
-| Core clock, top after ECO, sign-off | 714 ps at SS and FF | setup +1.0 ps, hold +13.0 ps, both modes | R17 |
-| Flat timing, top with eight tiles, port paths judged | no negative slack | before ECO setup +9.0 ps, hold +9.5 ps; after ECO setup +4.4 ps, hold +10.6 ps | R17 |
-| Clock balance, group means | within 25 ps of the top's registers | tiles -9.3 to +1.0 ps at SS and +6.2 to +12.5 ps at FF, SRAMs +8.1 and -0.5 ps | R17 |
+| Core clock, top after ECO, sign-off | 714 ps at SS and FF, at most 2 ps under the closed top | setup +10.9 ps, hold +13.1 ps, both modes | R18 |
+| Flat timing, top with eight tiles, port paths judged | no negative slack, and after the ECO at most 2 ps under before it | before ECO setup +9.0 ps, hold +9.5 ps; after ECO setup +9.0 ps, hold +10.6 ps | R17, R18 |
+| Clock balance, group means | within 25 ps of the top's registers | tiles -9.3 to +0.9 ps at SS and +6.3 to +12.5 ps at FF, SRAMs +8.1 and -0.4 ps, after the ECO | R18 |
 | Latest clock pin | at most 600 ps | 533.6 ps at SS | R17 |
 | Router markers, DRC, LVS, both levels | none | 0, pass, pass | R16, R17 |
 | Static IR drop, tile | 0.75% | passes (R08: 0.58%) | R16 |
-| Static IR drop, top | 2.25% | sign-off VDD 1.50% and VSS 1.91% after the ECO, 1.52% and 1.93% before; own check over the supply pins VDD 1.10%, VSS 1.22% | R17 |
-| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top, before and after the ECO | R16, R17 |
-| Equivalence with the RTL, own run | equivalent | both levels' post-ECO netlists and the top's routed one | R16, R17 |
+| Static IR drop, top | 2.25% | sign-off VDD 1.50% and VSS 1.91% after the ECO, 1.52% and 1.93% before; own check over the supply pins VDD 1.10%, VSS 1.22% | R17, R18 |
+| Scan shift, every chain | all chains | 8 of 8 in the tile, 68 of 68 at the top, before and after the ECO | R18 |
+| Equivalence with the RTL, own run | equivalent | both levels' routed and post-ECO netlists | R18 |
 | Tile cells | about 34,000 | 34,042 synthesized, 36,322 placed | R08 |
 | Top own cells | about 30,000 | 18,319 synthesized, 33,313 placed | R17 |
 | Die area goals | tile 7,455 um2, top 86,900 um2 | 7,426 um2 and 85,996 um2 (414.72 x 207.36 um) | R17 |
 | Starting utilization, tile | 68% | 68.0% | R03 |
 | Starting utilization, top spine | 62% | 57.4%, open: the 62% spine failed global routing three times | R13 |
 | SLVT share | at most 32% of cells at every stage | at most 11.0% | R17 |
-| RVT share after recovery | at least 35% | tile 82.8%, top 94.3% | R17 |
-| TT leakage, Liberty sum | reported before and after | tile 53.6 to 30.4 uW, top 132.2 to 28.8 uW | R17 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the tile and the top, before and after the ECO | R16, R17 |
-| Release 1.0 | release run at each level | release 1.0: SIGNOFF PASS under the release bars for `dmr_tile_eco` and `souris_dmr_eco` | R17 |
+| RVT share after recovery | at least 35% | tile 82.1%, top 93.4% by count (80.2% and 93.0% by area) | R18 |
+| TT leakage, Liberty sum | reported before and after | tile 53.56 to 31.46 uW, top 132.18 to 31.62 uW (release 1.0: 30.38 and 28.77 uW) | R18 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the tile and the top, before and after the ECO | R16, R17, R18 |
+| Release 1.1 | release run at each level | SIGNOFF PASS under the release bars for `dmr_tile_eco` and `souris_dmr_eco` | R18 |
 
 ## Status
 
@@ -79,11 +81,41 @@ Open, in `signoff/pending` with its figure: the top spine's utilization of
 57.4% against 62%, an own target that the sign-off command does not
 measure.
 
-Weaknesses: after the Vt ECO the top keeps +1.0 ps of setup at the
-sign-off, on a path from `u_tile_0` to an output clock gate's enable, and
-+4.4 ps in the flat run. The tiles' clock feed is sized on the tree
-stage's estimate, and routing moved the tiles' means by up to 10 ps
-against it (R17).
+## Changes since release 1.0
+
+Release 1.0's Vt recovery kept 5 ps of the flow's own slack, and the
+sign-off then read the top's setup at +1.0 ps and the tile's at +7.0 ps,
+against +11.1 ps and +12.3 ps before it. Release 1.1 keeps release 1.0's
+layouts before the ECO byte for byte (`make release-layouts`) and changes
+only the recovery (R18), as listed below.
+
+- Each level's guard stands in `flow/<level>/eco_guard.tcl`, set from an
+  endpoint-by-endpoint comparison of the flow's timing with the sign-off's
+  (`make eco-correlation`). The sign-off's extraction reads less wire
+  capacitance, which gives the tile 1.7 ps or more of setup over the flow
+  and costs the top up to 5.8 ps of setup and 6.7 ps of hold on its long
+  clock branches. The guards are tile setup 9.5 ps and hold 10.0 ps, top
+  setup 16.0 ps and hold 18.5 ps, in the flow's terms.
+- A swap is also judged at its loads' pins, and a path's neighbours include
+  the drivers of its cells' other inputs, since a cell's output slew is the
+  worst over its inputs. This closed a 3 ps loss in the flat run.
+- The per-corner checks pass an untouched path only where it is no worse
+  than before the ECO, and the flat checks keep 8.0 ps of setup and 8.5 ps
+  of hold at SS and FF.
+
+The price is leakage: 1.08 uW more per tile and 2.85 uW more at the top, at
+TT, than release 1.0.
+
+Weaknesses: the flow's flat session times two cells of the tiles' worst
+flat path 10 and 16 ps slower than the tile's own session on the same
+netlist and wires, and the cause was not found (R18). The flat checks keep
+the recovery off such paths, so the tile's recovery takes three rounds.
+The tiles' clock feed is sized on the tree stage's estimate, and routing
+moved the tiles' means by up to 10 ps against it (R17). Post-ECO scan
+shift and equivalence are run by naming the ECO netlists
+(`make scan-shift-top NETLIST=... SCAN_TILE_NETLIST=...`, `make equiv-top
+NETLIST=...`); `make signoff` runs them on the routed netlists, and the
+sign-off's own equivalence check covers the ECO netlists.
 
 ## Building
 
@@ -94,12 +126,16 @@ The test command, which CI runs on a clean checkout, is
 It runs the model's self-checks, the tests of the project's own checks,
 lint, the four-state reset check, the sign-off command on the design, bench,
 mutants and coverage of each level, synthesis, the layout of both levels through
-detailed routing (the tile to GDS), the early sign-off, the floorplan, Vt,
-slack and router-marker checks, equivalence of each level's routed netlist
-with its RTL, and scan shift through every chain, and ends with a pass and
-fail count. `make signoff` builds both levels from a clean checkout to GDS,
+detailed routing (the tile to GDS), the comparison of the rebuilt layouts
+with release 1.0's hashes, the early sign-off, the floorplan, Vt, slack and
+router-marker checks, equivalence of each level's routed netlist with its
+RTL, and scan shift through every chain, and ends with a pass and fail
+count. `make signoff` builds both levels from a clean checkout to GDS,
 applies the Vt ECO to each, and runs the sign-off command before and after
-the ECO and every own check; `make handoff` collects the post-ECO GDS,
+the ECO and every own check, the Vt shares after the ECO (`make vt-eco`)
+and the comparison with release 1.0's layouts included. After a post-ECO
+sign-off run, `make eco-correlation` times both post-ECO levels in the
+flow beside it, endpoint by endpoint. `make handoff` collects the post-ECO GDS,
 netlist, SPEF and swap list of each level, the tile's LEF, Liberty and
 latency per corner, and the SDC of each mode. `make help` lists
 every target.
