@@ -47,8 +47,9 @@ sign-off runs. The sessions are listed below.
 The launch, data and capture columns split the difference between the
 flow on the sign-off's wires and the flow on its own wires, as each part
 moves the slack. A row whose worst path starts elsewhere on the two sets of
-wires is not split. The top's 20 worst sign-off setup endpoints are listed
-below.
+wires is not split. ``correlate.py`` was seen to fail on flow tables
+without rows and on a flow table that lacks one of the 20 worst endpoints.
+The top's 20 worst sign-off setup endpoints are listed below.
 
 .. table:: Top after release 1.0's ECO, 20 worst sign-off setup endpoints at SS (ps)
 
@@ -315,4 +316,28 @@ these layouts, the tile first. ``dmr_tile_eco`` gave SIGNOFF PASS with 29
 checks passed, and ``souris_dmr_eco`` SIGNOFF PASS with 31 checks passed,
 ``levels`` included. The command does not record a release run, so the
 recorded figures are those of the whole runs of section 6.
+
+8. Rebuild from a clean checkout
+================================
+
+``make signoff`` was run on a clean clone of commit b55beaf, with its own
+build folder and without the sign-off's lock folder beside it. It was held
+for 45 minutes at the start of its first sign-off run, so that the release
+runs of section 7 ran alone, and took about 95 minutes of work besides. It
+exited 0.
+
+* The clone's ``final.def`` and ``final.gds`` of both levels equal release
+  1.0's (``release-layouts``, 4 of 4), and its ``eco.def``, ``eco.gds``
+  and ``swaps.tsv`` of both levels equal those of the build above byte for
+  byte.
+* Its four sign-off runs gave SIGNOFF PASS with the slacks and power of
+  ``runs/signoff.csv``: ``dmr_tile`` +12.3 and +9.5 ps, ``souris_dmr``
+  +11.1 and +13.1 ps, ``dmr_tile_eco`` +11.9 and +10.0 ps, and
+  ``souris_dmr_eco`` +10.9 and +13.1 ps. The lock check was not
+  applicable there.
+* Every own check passed: scan shift 8 of 8 and 68 of 68 on the routed
+  netlists, the four-state reset check, flat timing before and after the
+  ECO (8 of 8 and 40 of 40 each), ``ir-top`` (VDD 1.10%, VSS 1.22%),
+  ``vt-check`` 10 of 10, ``vt-eco`` 4 of 4, ``floorplan-check`` 17 of 17
+  with the spine utilization listed as open, and ``slack-check`` 12 of 12.
 
