@@ -323,7 +323,7 @@ recorded figures are those of the whole runs of section 6.
 ``make signoff`` was run on a clean clone of commit b55beaf, with its own
 build folder and without the sign-off's lock folder beside it. It was held
 for 45 minutes at the start of its first sign-off run, so that the release
-runs of section 7 ran alone, and took about 95 minutes of work besides. It
+runs of section 7 ran alone, and took about 97 minutes of work besides. It
 exited 0.
 
 * The clone's ``final.def`` and ``final.gds`` of both levels equal release
@@ -341,3 +341,7 @@ exited 0.
   ``vt-check`` 10 of 10, ``vt-eco`` 4 of 4, ``floorplan-check`` 17 of 17
   with the spine utilization listed as open, and ``slack-check`` 12 of 12.
 
+``.ci/run`` was then run on a clean clone of commit 11d1a54 with an empty
+home folder. All 15 steps passed in 23 minutes, the new
+``release-layouts`` step among them: the clone's ``final.def`` of both
+levels and ``final.gds`` of the tile equal release 1.0's.
