@@ -137,7 +137,7 @@ proc swap_candidates {block leakage kept} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> stem flavour]} continue
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
-    if {[$inst isDoNotTouch]} continue
+    if {[$inst isDoNotTouch] || [is_spare $inst]} continue
     set cell [get_cells [$inst getName]]
     set name [get_full_name $cell]
     if {[dict exists $kept $name]} continue

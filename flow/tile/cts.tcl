@@ -21,6 +21,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # mean clock wire, so the estimate takes M5.
 set_wire_rc -clock -layer M5
 
+# Spare flops are sinks like any other, free only while the tree is built
+spare_dont_touch $block 0
+
 # LVT buffers keep the insertion short. A skew bound of 25 ps keeps the
 # registers on port paths within the 30 ps that the top relies on.
 clock_tree_synthesis \
@@ -29,6 +32,7 @@ clock_tree_synthesis \
   -max_skew 25 \
   -max_slew 55 \
   -apply_ndr root_only
+spare_dont_touch $block 1
 
 # Port budgets count from the tree's mean arrival once it is built
 set ::clock_tree_built 1
@@ -52,6 +56,7 @@ check_placement
 global_connect
 
 write_db $build/4_cts.odb
+write_spare_list $block $build/spares_4_cts.tsv
 write_verilog $build/4_cts.v
 
 # ---------------------------------------------------------------------------

@@ -51,6 +51,7 @@ report_scene_slack swapped
 
 write_db $build/eco.odb
 write_def $build/eco.def
+write_spare_list $block $build/spares_eco.tsv
 write_verilog $build/eco.v
 
 # The wires are those of the closed database, but the swapped cells have

@@ -24,6 +24,7 @@ check_placement
 # The router's patches live in the database, so it is written before
 # extraction
 write_db $build/final.odb
+write_spare_list [ord::get_db_block] $build/spares_final.tsv
 write_def $build/final.def
 write_verilog $build/final.v
 

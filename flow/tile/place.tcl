@@ -15,6 +15,16 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Clusters go in fixed before placement, so that every later cell is
+# placed around them. Their flops hang on the clock root and the scan
+# enable, and join the chains like any other flop.
+insert_spares 25.0 18.7 clk scan_en
+spare_dont_touch $block 0
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
@@ -29,6 +39,8 @@ unset_dont_touch [get_nets scan_en]
 
 scan_stitch 8 scan_in scan_out $build/scan_chains.txt
 buffer_tree scan_en BUFx4_ASAP7_75t_R 24
+
+spare_dont_touch $block 1
 
 # ---------------------------------------------------------------------------
 # Repair and legalisation
@@ -51,6 +63,7 @@ check_power_grid -net VSS
 
 write_db $build/3_place.odb
 write_def $build/placed.def
+write_spare_list $block $build/spares_3_place.tsv
 
 # ---------------------------------------------------------------------------
 # Reports

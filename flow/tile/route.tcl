@@ -54,6 +54,7 @@ puts "route: $violations violations left by the router"
 
 global_connect
 write_db $build/5_route.odb
+write_spare_list [ord::get_db_block] $build/spares_5_route.tsv
 write_verilog $build/5_route.v
 
 # ---------------------------------------------------------------------------

@@ -24,6 +24,9 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Spare flops are sinks like any other, free only until the tree stands
+spare_dont_touch $block 0
+
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
@@ -154,6 +157,7 @@ set_dont_touch [get_nets {clk clk_root_out clk_branch_west_out clk_branch_east_o
 set_dont_touch [get_cells {clk_root clk_branch_west clk_branch_east clk_tap_*}]
 clock_tree_synthesis -tree_buf {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 20 -no_inverters -no_timing -sink_clustering_max_diameter 20
+spare_dont_touch $block 1
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -578,6 +582,7 @@ check_placement
 global_connect
 
 write_db $build/4_cts.odb
+write_spare_list $block $build/spares_4_cts.tsv
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -6,6 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/libraries.tcl
 source $flow_dir/common/outline.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/eco.tcl
 source $flow_dir/top/eco_guard.tcl
 
@@ -66,6 +67,7 @@ report_scene_slack swapped
 
 write_db $build/eco.odb
 write_def $build/eco.def
+write_spare_list $block $build/spares_eco.tsv
 write_verilog $build/eco.v
 
 # The wires are those of the closed database, but the swapped cells have

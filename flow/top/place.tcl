@@ -17,6 +17,16 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Clusters go in fixed before placement, so that every later cell is
+# placed around them. Their flops hang on the clock root and the scan
+# enable, and join the chains like any other flop.
+insert_spares 24.0 17.2 clk scan_en
+spare_dont_touch $block 0
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
@@ -36,6 +46,8 @@ scan_stitch 4 scan_in scan_out $build/scan_chains.txt
 # fanout four still 393 ps on the upper levels' long nets
 buffer_tree scan_en BUFx4_ASAP7_75t_R 24 4 BUFx12f_ASAP7_75t_R
 
+spare_dont_touch $block 1
+
 # ---------------------------------------------------------------------------
 # Repair and legalisation
 # ---------------------------------------------------------------------------
@@ -54,6 +66,7 @@ check_power_grid -net VSS
 
 write_db $build/3_place.odb
 write_def $build/placed.def
+write_spare_list $block $build/spares_3_place.tsv
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -153,6 +153,7 @@ global_connect
 
 # Extraction drops the router's patches, so the database is written first
 write_db $build/5_route.odb
+write_spare_list [ord::get_db_block] $build/spares_5_route.tsv
 
 extract_parasitics -for_timing
 report_corners "routed"

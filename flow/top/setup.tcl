@@ -6,6 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/libraries.tcl
 source $flow_dir/common/outline.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 
 set build $::env(BUILD_DIR)
 set views $::env(TILE_VIEWS)
