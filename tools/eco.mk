@@ -22,7 +22,7 @@ HELP_eco-tile   = tile Vt recovery on its closed database, checks by corner, GDS
 HELP_eco-top    = top Vt recovery on its closed database, checks by corner and GDS
 
 ECO_FLOW = flow/common/eco.tcl flow/common/eco_check.tcl flow/common/libraries.tcl flow/common/outline.tcl \
-           flow/common/report.tcl tools/eco.mk
+           flow/common/report.tcl flow/common/spares.tcl tools/eco.mk
 
 # eco_session(LOG, SCRIPT, VARIABLES): one laypnr session, as a shell command
 eco_session = $(3) PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) $(2) > $(1) 2>&1 \

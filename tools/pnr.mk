@@ -31,7 +31,7 @@ HELP_gds-tile       = tile fill, final database, netlist, GDS and picture
 HELP_views-tile     = tile abstract and timing views for the top
 
 COMMON_FLOW = flow/common/libraries.tcl flow/common/outline.tcl flow/common/scan.tcl \
-              flow/common/report.tcl tools/pnr.mk
+              flow/common/report.tcl flow/common/spares.tcl tools/pnr.mk
 
 # pnr_stage(LOG, SCRIPT, VARIABLES): one laypnr session, its log kept
 define pnr_stage
@@ -84,7 +84,7 @@ $(TILE_LAYOUT)/2_scan.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/common/scan_swap.
 	$(call pnr_stage,2_scan,flow/common/scan_swap.tcl,$(TILE_VARIABLES))
 	@grep -E '^scan:' $(@D)/2_scan.log
 
-$(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl $(TILE_SETUP)
+$(TILE_LAYOUT)/3_place.odb: $(TILE_LAYOUT)/2_scan.odb flow/tile/place.tcl flow/common/spares.tcl $(TILE_SETUP)
 	$(call pnr_stage,3_place,flow/tile/place.tcl,$(TILE_VARIABLES))
 	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
 

@@ -29,7 +29,7 @@ $(TOP_LAYOUT)/2_scan.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/common/scan_swap.tc
 	$(call pnr_stage,2_scan,flow/common/scan_swap.tcl,$(TOP_VARIABLES))
 	@grep -E '^scan:' $(@D)/2_scan.log
 
-$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl $(TOP_SETUP)
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_scan.odb flow/top/place.tcl flow/common/spares.tcl $(TOP_SETUP)
 	$(call pnr_stage,3_place,flow/top/place.tcl,$(TOP_VARIABLES))
 	@grep -E '^(scan|utilization|cells|vt|timing):|^(wns|tns) |^Total ' $(@D)/3_place.log
 
