@@ -151,9 +151,15 @@ eco-top: $(TOP_ECO_FILES) $(TOP_ECO)/eco.gds
 HELP_TARGETS     += eco-correlation
 HELP_eco-correlation = time both post-ECO levels in the flow beside their last sign-off runs, endpoint by endpoint
 
-# The sign-off folders of the post-ECO levels, as a whole run leaves them
+# The sign-off folders of the post-ECO levels, as a whole run leaves them.
+# The closed layouts are correlated with CORRELATE_RUN= (the runs before the
+# ECO), CORRELATE_DB=layout/final.odb and CORRELATE_SPEF=layout/final.spef;
+# the wires are the same before and after the recovery.
 CORRELATE_SIGNOFF ?= $(BUILD)/signoff
 CORRELATE_SLACK   ?= 40
+CORRELATE_RUN     ?= _eco
+CORRELATE_DB      ?= eco/eco.odb
+CORRELATE_SPEF    ?= eco/eco.spef
 
 # correlate_sessions(LEVEL_DIR, SIGNOFF_DIR, VARIABLES): the ECO's session
 # of all scenes, each corner alone, and each corner alone on the
@@ -161,32 +167,32 @@ CORRELATE_SLACK   ?= 40
 correlate_sessions = mkdir -p $(1)/correlation; \
   echo "laypnr flow/common/correlate.tcl ($(1), all corners)"; \
   $(call eco_session,$(1)/correlation/session.log,flow/common/correlate.tcl,LABEL=session \
-    SCENE_CORNERS='slow typical fast' CORNERS='slow fast' DB=$(abspath $(1)/eco/eco.odb) \
-    SPEF=$(abspath $(1)/eco/eco.spef) OUT=$(abspath $(1)/correlation)/session_CORNER.tsv \
+    SCENE_CORNERS='slow typical fast' CORNERS='slow fast' DB=$(abspath $(1)/$(CORRELATE_DB)) \
+    SPEF=$(abspath $(1)/$(CORRELATE_SPEF)) OUT=$(abspath $(1)/correlation)/session_CORNER.tsv \
     SLACK_MAX=$(CORRELATE_SLACK) $(3)); \
   for pair in slow:SS fast:FF; do \
     corner=$$(echo $$pair | cut -d: -f1); kind=$$(echo $$pair | cut -d: -f2); \
     echo "laypnr flow/common/correlate.tcl ($(1), $$corner alone)"; \
     $(call eco_session,$(1)/correlation/alone_$$corner.log,flow/common/correlate.tcl,LABEL=alone \
-      SCENE_CORNERS=$$corner CORNERS=$$corner DB=$(abspath $(1)/eco/eco.odb) \
-      SPEF=$(abspath $(1)/eco/eco.spef) OUT=$(abspath $(1)/correlation)/alone_CORNER.tsv \
+      SCENE_CORNERS=$$corner CORNERS=$$corner DB=$(abspath $(1)/$(CORRELATE_DB)) \
+      SPEF=$(abspath $(1)/$(CORRELATE_SPEF)) OUT=$(abspath $(1)/correlation)/alone_CORNER.tsv \
       SLACK_MAX=$(CORRELATE_SLACK) $(3)); \
     echo "laypnr flow/common/correlate.tcl ($(1), $$corner on the sign-off's wires)"; \
     $(call eco_session,$(1)/correlation/wires_$$corner.log,flow/common/correlate.tcl,LABEL=wires \
-      SCENE_CORNERS=$$corner CORNERS=$$corner DB=$(abspath $(1)/eco/eco.odb) \
+      SCENE_CORNERS=$$corner CORNERS=$$corner DB=$(abspath $(1)/$(CORRELATE_DB)) \
       SPEF=$(abspath $(2))/parasitics/$$kind.spef OUT=$(abspath $(1)/correlation)/wires_CORNER.tsv \
       SLACK_MAX=$(CORRELATE_SLACK) $(3)); \
   done
 
 .PHONY: eco-correlation
 eco-correlation:
-	@for file in $(CORRELATE_SIGNOFF)/dmr_tile_eco/timing/func/SS/sta.tsv $(CORRELATE_SIGNOFF)/souris_dmr_eco/timing/func/FF/sta.tsv; do \
-	  [ -f $$file ] || { echo "eco-correlation: $$file missing, run the post-ECO sign-off first"; exit 1; }; \
+	@for file in $(CORRELATE_SIGNOFF)/dmr_tile$(CORRELATE_RUN)/timing/func/SS/sta.tsv $(CORRELATE_SIGNOFF)/souris_dmr$(CORRELATE_RUN)/timing/func/FF/sta.tsv; do \
+	  [ -f $$file ] || { echo "eco-correlation: $$file missing, run the sign-off first"; exit 1; }; \
 	done
-	@$(call correlate_sessions,$(BUILD)/dmr_tile,$(CORRELATE_SIGNOFF)/dmr_tile_eco,$(TILE_ECO_CHECK))
-	@$(call correlate_sessions,$(BUILD)/souris_dmr,$(CORRELATE_SIGNOFF)/souris_dmr_eco,$(TOP_ECO_CHECK))
-	python3 flow/common/correlate.py --label dmr_tile --signoff $(CORRELATE_SIGNOFF)/dmr_tile_eco \
+	@$(call correlate_sessions,$(BUILD)/dmr_tile,$(CORRELATE_SIGNOFF)/dmr_tile$(CORRELATE_RUN),$(TILE_ECO_CHECK))
+	@$(call correlate_sessions,$(BUILD)/souris_dmr,$(CORRELATE_SIGNOFF)/souris_dmr$(CORRELATE_RUN),$(TOP_ECO_CHECK))
+	python3 flow/common/correlate.py --label dmr_tile --signoff $(CORRELATE_SIGNOFF)/dmr_tile$(CORRELATE_RUN) \
 	  --flow $(BUILD)/dmr_tile/correlation > $(BUILD)/dmr_tile/correlation/tables.rst
-	python3 flow/common/correlate.py --label souris_dmr --signoff $(CORRELATE_SIGNOFF)/souris_dmr_eco \
+	python3 flow/common/correlate.py --label souris_dmr --signoff $(CORRELATE_SIGNOFF)/souris_dmr$(CORRELATE_RUN) \
 	  --flow $(BUILD)/souris_dmr/correlation > $(BUILD)/souris_dmr/correlation/tables.rst
 	@cat $(BUILD)/dmr_tile/correlation/tables.rst $(BUILD)/souris_dmr/correlation/tables.rst
