@@ -184,15 +184,21 @@ correlate_sessions = mkdir -p $(1)/correlation; \
       SLACK_MAX=$(CORRELATE_SLACK) $(3)); \
   done
 
+CORRELATE_LEVELS  ?= dmr_tile souris_dmr
+CORRELATE_CHECK_dmr_tile   = $(TILE_ECO_CHECK)
+CORRELATE_CHECK_souris_dmr = $(TOP_ECO_CHECK)
+
 .PHONY: eco-correlation
 eco-correlation:
-	@for file in $(CORRELATE_SIGNOFF)/dmr_tile$(CORRELATE_RUN)/timing/func/SS/sta.tsv $(CORRELATE_SIGNOFF)/souris_dmr$(CORRELATE_RUN)/timing/func/FF/sta.tsv; do \
-	  [ -f $$file ] || { echo "eco-correlation: $$file missing, run the sign-off first"; exit 1; }; \
+	@for level in $(CORRELATE_LEVELS); do \
+	  for file in $(CORRELATE_SIGNOFF)/$$level$(CORRELATE_RUN)/timing/func/SS/sta.tsv \
+	              $(CORRELATE_SIGNOFF)/$$level$(CORRELATE_RUN)/timing/func/FF/sta.tsv; do \
+	    [ -f $$file ] || { echo "eco-correlation: $$file missing, run the sign-off first"; exit 1; }; \
+	  done; \
 	done
-	@$(call correlate_sessions,$(BUILD)/dmr_tile,$(CORRELATE_SIGNOFF)/dmr_tile$(CORRELATE_RUN),$(TILE_ECO_CHECK))
-	@$(call correlate_sessions,$(BUILD)/souris_dmr,$(CORRELATE_SIGNOFF)/souris_dmr$(CORRELATE_RUN),$(TOP_ECO_CHECK))
-	python3 flow/common/correlate.py --label dmr_tile --signoff $(CORRELATE_SIGNOFF)/dmr_tile$(CORRELATE_RUN) \
-	  --flow $(BUILD)/dmr_tile/correlation > $(BUILD)/dmr_tile/correlation/tables.rst
-	python3 flow/common/correlate.py --label souris_dmr --signoff $(CORRELATE_SIGNOFF)/souris_dmr$(CORRELATE_RUN) \
-	  --flow $(BUILD)/souris_dmr/correlation > $(BUILD)/souris_dmr/correlation/tables.rst
-	@cat $(BUILD)/dmr_tile/correlation/tables.rst $(BUILD)/souris_dmr/correlation/tables.rst
+	@$(foreach level,$(CORRELATE_LEVELS),$(call correlate_sessions,$(BUILD)/$(level),$(CORRELATE_SIGNOFF)/$(level)$(CORRELATE_RUN),$(CORRELATE_CHECK_$(level))) && ) true
+	@for level in $(CORRELATE_LEVELS); do \
+	  python3 flow/common/correlate.py --label $$level --signoff $(CORRELATE_SIGNOFF)/$$level$(CORRELATE_RUN) \
+	    --flow $(BUILD)/$$level/correlation > $(BUILD)/$$level/correlation/tables.rst || exit 1; \
+	  cat $(BUILD)/$$level/correlation/tables.rst; \
+	done
