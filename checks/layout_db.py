@@ -26,6 +26,7 @@ class Component:
     y: float = 0.0
     orient: str = 'N'
     placed: bool = False
+    status: str = 'UNPLACED'
 
 
 @dataclass
@@ -35,6 +36,7 @@ class Pin:
     y: float = 0.0
     layer: str = ''
     placed: bool = False
+    direction: str = ''
 
 
 @dataclass
@@ -47,6 +49,16 @@ class Def:
     pins: dict = field(default_factory=dict)
     blockages: list = field(default_factory=list)
     nets: dict = field(default_factory=dict)
+    declared: dict = field(default_factory=dict)
+
+
+@dataclass
+class Macro:
+    name: str
+    kind: str = ''
+    width: float = 0.0
+    height: float = 0.0
+    pins: dict = field(default_factory=dict)
 
 
 def read_def(path, with_nets=False):
@@ -69,6 +81,10 @@ def read_def(path, with_nets=False):
         raise CheckError(f'{path}: no DIEAREA statement')
     result.die = tuple(int(v) * scale for v in match.groups())
 
+    # Entry counts that the sections declare
+    for name, count in re.findall(r'^(COMPONENTS|PINS|NETS)\s+(\d+)\s*;', text, re.M):
+        result.declared[name] = int(count)
+
     # Rows
     for match in re.finditer(r'^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)', text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
@@ -86,6 +102,7 @@ def read_def(path, with_nets=False):
         match = re.search(r'\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', entry)
         if match:
             component.placed = True
+            component.status = match.group(1)
             component.x = int(match.group(2)) * scale
             component.y = int(match.group(3)) * scale
             component.orient = match.group(4)
@@ -107,6 +124,9 @@ def read_def(path, with_nets=False):
         match = re.search(r'\+\s+LAYER\s+(\S+)', entry)
         if match:
             pin.layer = match.group(1)
+        match = re.search(r'\+\s+DIRECTION\s+(\S+)', entry)
+        if match:
+            pin.direction = match.group(1)
         result.pins[pin.name] = pin
 
     # Blockages
@@ -153,6 +173,32 @@ def read_lef_sizes(paths):
     if not sizes:
         raise CheckError('no MACRO sizes found in ' + ' '.join(paths))
     return sizes
+
+
+def read_lef_macros(paths):
+    # Class, size and signal pin directions of every macro
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r'^MACRO\s+(\S+)(.*?)^END\s+\1[ \t]*$', text, re.M | re.S):
+            body = match.group(2)
+            macro = Macro(match.group(1))
+            kind = re.search(r'^\s*CLASS\s+([^;]*?)\s*;', body, re.M)
+            if kind:
+                macro.kind = ' '.join(kind.group(1).split())
+            size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', body)
+            if size:
+                macro.width, macro.height = float(size.group(1)), float(size.group(2))
+            for pin in re.finditer(r'^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1[ \t]*$', body, re.M | re.S):
+                use = re.search(r'^\s*USE\s+(\w+)', pin.group(2), re.M)
+                if use and use.group(1) in ('POWER', 'GROUND'):
+                    continue
+                direction = re.search(r'^\s*DIRECTION\s+(\w+)', pin.group(2), re.M)
+                macro.pins[pin.group(1)] = direction.group(1) if direction else ''
+            macros[macro.name] = macro
+    if not macros:
+        raise CheckError('no MACRO found in ' + ' '.join(paths))
+    return macros
 
 
 def netlist_cells(path):
