@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Spare flops are sinks like any other, free only until the tree stands
+# Spare flops are freed until they hang on the tree
 spare_dont_touch $block 0
 
 # ---------------------------------------------------------------------------
@@ -61,6 +61,20 @@ foreach iterm $tile_pins {
   $iterm disconnect
 }
 puts "clocks: [llength $tile_pins] tile clock pins taken off clk"
+
+# The spare flops come off as well and join the leaf nearest each once the
+# tree stands. Built with them as sinks, the tree came out 40 ps deeper and
+# its registers 68 ps apart, against 41 ps without them (run R19).
+set spare_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[is_spare [$iterm getInst]]} {
+    lappend spare_pins $iterm
+  }
+}
+foreach iterm $spare_pins {
+  $iterm disconnect
+}
+puts "clocks: [llength $spare_pins] spare flop clock pins taken off clk"
 
 # ---------------------------------------------------------------------------
 # Trunk
@@ -157,7 +171,6 @@ set_dont_touch [get_nets {clk clk_root_out clk_branch_west_out clk_branch_east_o
 set_dont_touch [get_cells {clk_root clk_branch_west clk_branch_east clk_tap_*}]
 clock_tree_synthesis -tree_buf {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 20 -no_inverters -no_timing -sink_clustering_max_diameter 20
-spare_dont_touch $block 1
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -236,7 +249,66 @@ foreach sram $sram_insts {
           [$sram getName] $name [$leaf_buffer getName] $best_distance]
 }
 
-# The twins load a few nets more, so the trees are evened out again
+# ---------------------------------------------------------------------------
+# Spare flops onto the register tree
+# ---------------------------------------------------------------------------
+
+# Each cluster's two flops get a twin of the leaf buffer that drives the
+# registers nearest them, fed from the same net and placed at the cluster,
+# so that a spare taken into use later is clocked with the flops around it
+# and needs no branch of its own. Leaves of clock gates are left out: they
+# come up to 100 ps ahead of the flops' leaves. Hung on the nearest leaf
+# itself, up to 29.5 um of wire brought one spare flop 160 ps late and
+# left hold misses between spare flops that no repair may mend (run R19).
+set cluster_pins [dict create]
+foreach iterm $spare_pins {
+  regexp {^(spare_\d+)_} [[$iterm getInst] getName] -> cluster
+  dict lappend cluster_pins $cluster $iterm
+}
+set spare_leaf_distances {}
+dict for {cluster pins} $cluster_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [centre_of [$iterm getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  set pin_y [expr {$sum_y / [llength $pins]}]
+  set best ""
+  set best_distance 1e9
+  foreach net $leaves {
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal] || ![string match "SDF*" [[[$load getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [centre_of [$load getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set name clk_$cluster
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  place_inst -name $name -location [list $pin_x $pin_y]
+  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block ${name}_out]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $pins {
+    $iterm connect $twin_net
+  }
+  lappend spare_leaf_distances $best_distance
+}
+puts [format "clocks: %d spare flops on %d twins of the leaf buffers nearest them, at most %.1f um from a flop of the leaf" \
+        [llength $spare_pins] [dict size $cluster_pins] [tcl::mathfunc::max {*}$spare_leaf_distances]]
+spare_dont_touch $block 1
+
+# The twins and spares load a few nets more, so the trees are evened out again
 repair_clock_tree -max_skew 15 -no_timing -rounds 4
 
 # ---------------------------------------------------------------------------

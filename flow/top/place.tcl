@@ -17,22 +17,24 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------------------
-
-# Clusters go in fixed before placement, so that every later cell is
-# placed around them. Their flops hang on the clock root and the scan
-# enable, and join the chains like any other flop.
-insert_spares 24.0 17.2 clk scan_en
-spare_dont_touch $block 0
-
-# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.7
 unset_dont_touch [get_nets scan_en]
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Clusters go in fixed after global placement, and legalisation moves the
+# cells under them aside. The spine's clock tree and port paths follow the
+# global placement closely: with the clusters in place before it, setup
+# after repair at global route read -44.2 ps, against -23.9 ps (run R19).
+# The flops join the chains like any other flop.
+insert_spares 24.0 17.2 clk scan_en
+spare_dont_touch $block 0
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -128,9 +128,25 @@ foreach {nets cell share} $fixes {
     set middle_y [expr {$sum_y / [llength $pins]}]
     set location [list [expr {$middle_x + $share * ($driver_x - $middle_x)}] \
                        [expr {$middle_y + $share * ($driver_y - $middle_y)}]]
+    # A net with a spare flop on it, a clock leaf or a scan net, is buffered
+    # like any other: only the buffer is new, and the spares keep their
+    # cells and places. Under dont_touch they stopped the buffer on three
+    # clock leaves and three scan nets (RSZ-3006, RSZ-3017, run R19).
+    set spares_freed {}
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+      set inst [$iterm getInst]
+      if {[is_spare $inst] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend spares_freed $inst
+      }
+    }
     # A load or net under dont_touch (the trunk, the tile chains) is left
-    if {[catch {insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-                  -buffer_name slew_fix_$index -net_name slew_fix_$index} buffer]} {
+    set failed [catch {insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                         -buffer_name slew_fix_$index -net_name slew_fix_$index} buffer]
+    foreach inst $spares_freed {
+      $inst setDoNotTouch 1
+    }
+    if {$failed} {
       puts "route: $net left as it is, [llength $pins] slow pins ($buffer)"
       continue
     }
