@@ -85,7 +85,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	for check in release-layouts scan-shift-tile scan-shift-top xreset flat-timing flat-timing-eco ir-top vt-check vt-eco \
-	             floorplan-check slack-check; do \
+	             floorplan-check slack-check spares-check spares-eco spares-bad; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check failed"; status=1; }; \
 	done; \
@@ -128,6 +128,10 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	@for file in $(HANDOFF_TOP); do \
 	  name=$$(basename $$file); cp $$file $(HANDOFF)/souris_dmr/$${name/eco/souris_dmr}; \
 	done
+	@python3 checks/spares.py list --def $(TILE_ECO)/eco.def --lef $(SPARES_LEF_dmr_tile) \
+	  -o $(HANDOFF)/dmr_tile/dmr_tile_spares.tsv
+	@python3 checks/spares.py list --def $(TOP_ECO)/eco.def --lef $(SPARES_LEF_souris_dmr) \
+	  -o $(HANDOFF)/souris_dmr/souris_dmr_spares.tsv
 	@ls $(HANDOFF)/dmr_tile $(HANDOFF)/souris_dmr
 
 # ---------------------------------------------------------------------------

@@ -5,15 +5,18 @@
 CI_OUT   = $(BUILD)/ci
 KIT_LEF  = $(FLOW_HOME)/platforms/asap7/lef/*.lef
 
-HELP_TARGETS += ci checks-test floorplan-check vt-check vt-eco slack-check
+HELP_TARGETS += ci checks-test floorplan-check vt-check vt-eco slack-check spares-check spares-eco spares-bad
 HELP_ci              = every CI step in order, ending in a pass and fail count
 HELP_checks-test     = show that the own checks fail on bad inputs
 HELP_floorplan-check = hold both placed layouts to the floorplan and scan targets
 HELP_vt-check        = Vt shares of both levels at every stage (SLVT at most 32%)
 HELP_vt-eco          = Vt shares by count and area and TT leakage of both levels before and after the ECO
 HELP_slack-check     = slack and router markers of both levels, unless listed as pending
+HELP_spares-check    = spare cells of both final layouts: coverage, area, mix, ties, clock and every stage's list
+HELP_spares-eco      = spare cells of both post-ECO layouts, unmoved since the final layouts
+HELP_spares-bad      = the spare check on each final layout less one cluster, which must fail on coverage
 
-.PHONY: ci checks-test floorplan-check vt-check vt-eco slack-check
+.PHONY: ci checks-test floorplan-check vt-check vt-eco slack-check spares-check spares-eco spares-bad
 
 # Placement, router markers and the final database at both corners
 slack-check:
@@ -49,6 +52,53 @@ vt-eco:
 	  dmr_tile_eco=$(BUILD)/dmr_tile/eco/eco.def
 	python3 checks/leakage.py --min-rvt 35 souris_dmr_closed=$(BUILD)/souris_dmr/layout/final.def \
 	  souris_dmr_eco=$(BUILD)/souris_dmr/eco/eco.def
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+SPARES_OUT            = $(BUILD)/spares
+SPARES_STAGES         = 3_place 4_cts 5_route final
+SPARES_LEF_dmr_tile   = '$(KIT_LEF)'
+SPARES_LEF_souris_dmr = '$(KIT_LEF)' '$(BUILD)/dmr_tile/views/dmr_tile.lef'
+
+# spares_check(LEVEL): the final layout, with the placed one and every
+# stage's list
+spares_check = python3 checks/spares.py check --def $(BUILD)/$(1)/layout/final.def --lef $(SPARES_LEF_$(1)) \
+  --stage-def placed=$(BUILD)/$(1)/layout/placed.def \
+  $(foreach stage,$(SPARES_STAGES),--stage $(stage)=$(BUILD)/$(1)/layout/spares_$(stage).tsv)
+
+# spares_eco(LEVEL): the post-ECO layout and its list against the final
+# layout, since the recovery must leave every spare where it was
+spares_eco = python3 checks/spares.py check --def $(BUILD)/$(1)/eco/eco.def --lef $(SPARES_LEF_$(1)) \
+  --stage-def final=$(BUILD)/$(1)/layout/final.def --stage eco=$(BUILD)/$(1)/eco/spares_eco.tsv
+
+# spares_bad(LEVEL): the final layout less the cluster whose loss leaves a
+# cell furthest out; passes only when the check fails on coverage
+spares_bad = python3 checks/spares.py remove-cluster --def $(BUILD)/$(1)/layout/final.def --lef $(SPARES_LEF_$(1)) \
+    -o $(SPARES_OUT)/$(1)_bad.def && \
+  { python3 checks/spares.py check --def $(SPARES_OUT)/$(1)_bad.def --lef $(SPARES_LEF_$(1)) > $(SPARES_OUT)/$(1)_bad.log; \
+    code=$$?; cat $(SPARES_OUT)/$(1)_bad.log; \
+    [ $$code -eq 1 ] && grep -q '^FAIL  coverage' $(SPARES_OUT)/$(1)_bad.log; } && \
+  echo "pass  $(1): the spare check fails on coverage without the cluster" || \
+  { echo "FAIL  $(1): the spare check did not fail on coverage without the cluster"; false; }
+
+# Both levels run, and the target fails if either failed
+spares-check:
+	@status=0; \
+	$(foreach level,$(LEVELS),echo "$(call spares_check,$(level))"; $(call spares_check,$(level)) || status=1;) \
+	exit $$status
+
+spares-eco:
+	@status=0; \
+	$(foreach level,$(LEVELS),echo "$(call spares_eco,$(level))"; $(call spares_eco,$(level)) || status=1;) \
+	exit $$status
+
+spares-bad:
+	@mkdir -p $(SPARES_OUT); \
+	status=0; \
+	$(foreach level,$(LEVELS),( $(call spares_bad,$(level)) ) || status=1;) \
+	exit $$status
 
 # Each step is name=command; the tally is the last line
 ci:
