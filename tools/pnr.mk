@@ -42,12 +42,15 @@ define pnr_stage
 endef
 
 # picture(DEF, IMAGE, LEFS, UM_PER_PIXEL): layout picture drawn by OpenROAD
-# from a DEF, about 2,000 pixels wide at either level
+# from a DEF, about 2,000 pixels wide at either level, with the spare
+# clusters outlined by ImageMagick
 define picture
 	@QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(abspath $(2)) BLOCK_LEFS="$(3)" RESOLUTION=$(4) \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit flow/common/picture.tcl > $(2:.png=.log) 2>&1 \
 	  || { tail -20 $(2:.png=.log); exit 1; }
-	@echo "picture $(2)"
+	@marks=(); while read -r line; do marks+=(-draw "$$line"); done < $(2:.png=.mvg); \
+	  magick $(2) -fill none -stroke '#ff00ff' -strokewidth 4 "$${marks[@]}" $(2)
+	@echo "picture $(2), $$(wc -l < $(2:.png=.mvg)) spare clusters marked"
 endef
 
 # stream(DEF, GDS, LEFS, GDS_FILES): cells and macros merged into a GDS by KLayout
