@@ -260,52 +260,54 @@ foreach sram $sram_insts {
 # come up to 100 ps ahead of the flops' leaves. Hung on the nearest leaf
 # itself, up to 29.5 um of wire brought one spare flop 160 ps late and
 # left hold misses between spare flops that no repair may mend (run R19).
-set cluster_pins [dict create]
-foreach iterm $spare_pins {
-  regexp {^(spare_\d+)_} [[$iterm getInst] getName] -> cluster
-  dict lappend cluster_pins $cluster $iterm
-}
-set spare_leaf_distances {}
-dict for {cluster pins} $cluster_pins {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $pins {
-    lassign [centre_of [$iterm getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+if {[llength $spare_pins] > 0} {
+  set cluster_pins [dict create]
+  foreach iterm $spare_pins {
+    regexp {^(spare_\d+)_} [[$iterm getInst] getName] -> cluster
+    dict lappend cluster_pins $cluster $iterm
   }
-  set pin_x [expr {$sum_x / [llength $pins]}]
-  set pin_y [expr {$sum_y / [llength $pins]}]
-  set best ""
-  set best_distance 1e9
-  foreach net $leaves {
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal] || ![string match "SDF*" [[[$load getInst] getMaster] getName]]} {
-        continue
-      }
-      lassign [centre_of [$load getBBox]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+  set spare_leaf_distances {}
+  dict for {cluster pins} $cluster_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+      lassign [centre_of [$iterm getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+    set best ""
+    set best_distance 1e9
+    foreach net $leaves {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || ![string match "SDF*" [[[$load getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [centre_of [$load getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set name clk_$cluster
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    place_inst -name $name -location [list $pin_x $pin_y]
+    [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block ${name}_out]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $pins {
+      $iterm connect $twin_net
+    }
+    lappend spare_leaf_distances $best_distance
   }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set name clk_$cluster
-  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  place_inst -name $name -location [list $pin_x $pin_y]
-  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  set twin_net [odb::dbNet_create $block ${name}_out]
-  $twin_net setSigType CLOCK
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $pins {
-    $iterm connect $twin_net
-  }
-  lappend spare_leaf_distances $best_distance
+  puts [format "clocks: %d spare flops on %d twins of the leaf buffers nearest them, at most %.1f um from a flop of the leaf" \
+          [llength $spare_pins] [dict size $cluster_pins] [tcl::mathfunc::max {*}$spare_leaf_distances]]
 }
-puts [format "clocks: %d spare flops on %d twins of the leaf buffers nearest them, at most %.1f um from a flop of the leaf" \
-        [llength $spare_pins] [dict size $cluster_pins] [tcl::mathfunc::max {*}$spare_leaf_distances]]
 spare_dont_touch $block 1
 
 # The twins and spares load a few nets more, so the trees are evened out again

@@ -33,8 +33,12 @@ unset_dont_touch [get_nets scan_en]
 # global placement closely: with the clusters in place before it, setup
 # after repair at global route read -44.2 ps, against -23.9 ps (run R19).
 # The flops join the chains like any other flop.
-insert_spares 24.0 17.2 clk scan_en
-spare_dont_touch $block 0
+# The top takes its clusters only with TOP_SPARES=1: built with them, it
+# has not closed yet (run R19).
+if {$::env(TOP_SPARES)} {
+  insert_spares 24.0 17.2 clk scan_en
+  spare_dont_touch $block 0
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains
