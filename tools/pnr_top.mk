@@ -17,8 +17,12 @@ HELP_picture-top    = picture of the top's final layout, scaled into doc/layout_
 
 TOP_SETUP = flow/top/setup.tcl
 
+# TOP_SPARES=1 places the top's spare clusters (run R19); a change of it
+# needs the placement rebuilt (make -W flow/top/place.tcl)
+TOP_SPARES ?= 0
+
 TOP_VARIABLES = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
-                TILE_VIEWS=$(abspath $(TILE_VIEWS))
+                TILE_VIEWS=$(abspath $(TILE_VIEWS)) TOP_SPARES=$(TOP_SPARES)
 
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) \
                                flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_SETUP) $(COMMON_FLOW)
