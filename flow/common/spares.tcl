@@ -72,12 +72,13 @@ proc cut_intervals {x0 x1 cuts} {
   return $free
 }
 
-# Boxes that no spare may overlap: placed cells, macros with a halo and
-# fences, which are closed to cells of other groups
+# Boxes that no spare may overlap: fixed cells, macros with a halo and
+# fences, which are closed to cells of other groups. Cells that are only
+# placed give way to the spares at legalisation.
 proc spare_obstacles {block halo_x halo_y} {
   set boxes {}
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
+    if {![$inst isFixed] && !([[$inst getMaster] isBlock] && [$inst isPlaced])} {
       continue
     }
     set box [$inst getBBox]
@@ -92,7 +93,34 @@ proc spare_obstacles {block halo_x halo_y} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  return $boxes
+  return [concat $boxes [channel_mouths $block]]
+}
+
+# Every net of a channel between two macros leaves it through its ends and
+# the rows beyond them, so those stay clear of spares. A cluster at the mouth of
+# bank 2's slice overflowed global routing there (run R19).
+proc channel_mouths {block} {
+  set low  [spare_um 2.0]
+  set high [spare_um 20.0]
+  set side [spare_um 2.16]
+  set reach [spare_um 6.0]
+  set macros [lsort -integer -index 0 [macro_boxes $block]]
+  set mouths {}
+  foreach left $macros {
+    lassign $left l0 l1 l2 l3
+    foreach right $macros {
+      lassign $right r0 r1 r2 r3
+      set gap [expr {$r0 - $l2}]
+      set bottom [expr {max($l1, $r1)}]
+      set top [expr {min($l3, $r3)}]
+      if {$gap < $low || $gap > $high || $top <= $bottom} {
+        continue
+      }
+      lappend mouths [list [expr {$l2 - $side}] [expr {$bottom - $reach}] [expr {$r0 + $side}] [expr {$bottom + $reach}]] \
+                     [list [expr {$l2 - $side}] [expr {$top - $reach}] [expr {$r0 + $side}] [expr {$top + $reach}]]
+    }
+  }
+  return $mouths
 }
 
 proc macro_boxes {block} {
