@@ -20,9 +20,13 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Clusters go in fixed before placement, so that every later cell is
 # placed around them. Their flops hang on the clock root and the scan
-# enable, and join the chains like any other flop.
-insert_spares 25.0 18.7 clk scan_en
-spare_dont_touch $block 0
+# enable, and join the chains like any other flop. The tile takes them only
+# with TILE_SPARES=1: the top built with the tile's spare views has not
+# routed clean yet (run R19).
+if {$::env(TILE_SPARES)} {
+  insert_spares 25.0 18.7 clk scan_en
+  spare_dont_touch $block 0
+}
 
 # ---------------------------------------------------------------------------
 # Global placement
