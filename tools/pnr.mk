@@ -72,8 +72,12 @@ endef
 
 TILE_SETUP = flow/tile/setup.tcl
 
+# TILE_SPARES=1 places the tile's spare clusters (run R19); a change of it
+# needs the placement rebuilt (make -W flow/tile/place.tcl)
+TILE_SPARES ?= 0
+
 TILE_VARIABLES = NETLIST=$(abspath $(TILE_NETLIST)) SDC=$(abspath $(TILE_SDC)) \
-                 TOP_NETLIST=$(abspath $(TOP_NETLIST))
+                 TOP_NETLIST=$(abspath $(TOP_NETLIST)) TILE_SPARES=$(TILE_SPARES)
 
 # The tile's outline is planned from the top's synthesized cells too, so the
 # top is synthesized first; a build that started without it laid the tile
