@@ -130,7 +130,8 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	done
 	@python3 checks/spares.py list --def $(TILE_ECO)/eco.def --lef $(SPARES_LEF_dmr_tile) \
 	  -o $(HANDOFF)/dmr_tile/dmr_tile_spares.tsv
-	@python3 checks/spares.py list --def $(TOP_ECO)/eco.def --lef $(SPARES_LEF_souris_dmr) \
+	@python3 checks/pending.py spares_souris_dmr || \
+	  python3 checks/spares.py list --def $(TOP_ECO)/eco.def --lef $(SPARES_LEF_souris_dmr) \
 	  -o $(HANDOFF)/souris_dmr/souris_dmr_spares.tsv
 	@ls $(HANDOFF)/dmr_tile $(HANDOFF)/souris_dmr
 

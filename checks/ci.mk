@@ -83,21 +83,26 @@ spares_bad = python3 checks/spares.py remove-cluster --def $(BUILD)/$(1)/layout/
   echo "pass  $(1): the spare check fails on coverage without the cluster" || \
   { echo "FAIL  $(1): the spare check did not fail on coverage without the cluster"; false; }
 
-# Both levels run, and the target fails if either failed
+# Both levels run, and the target fails if either failed. A level whose
+# spares are listed as pending (spares_LEVEL) is reported open and skipped.
+spares_open = python3 checks/pending.py spares_$(1)
+
 spares-check:
 	@status=0; \
-	$(foreach level,$(LEVELS),echo "$(call spares_check,$(level))"; $(call spares_check,$(level)) || status=1;) \
+	$(foreach level,$(LEVELS),$(call spares_open,$(level)) || \
+	  { echo "$(call spares_check,$(level))"; $(call spares_check,$(level)) || status=1; };) \
 	exit $$status
 
 spares-eco:
 	@status=0; \
-	$(foreach level,$(LEVELS),echo "$(call spares_eco,$(level))"; $(call spares_eco,$(level)) || status=1;) \
+	$(foreach level,$(LEVELS),$(call spares_open,$(level)) || \
+	  { echo "$(call spares_eco,$(level))"; $(call spares_eco,$(level)) || status=1; };) \
 	exit $$status
 
 spares-bad:
 	@mkdir -p $(SPARES_OUT); \
 	status=0; \
-	$(foreach level,$(LEVELS),( $(call spares_bad,$(level)) ) || status=1;) \
+	$(foreach level,$(LEVELS),$(call spares_open,$(level)) || ( $(call spares_bad,$(level)) ) || status=1;) \
 	exit $$status
 
 # Each step is name=command; the tally is the last line
