@@ -1,18 +1,18 @@
 name,figure,value
 dmr_tile,bench_latency_cycles,23
 dmr_tile,bench_samples_per_kclk,8000
-dmr_tile,cell_area_um2,5783.32
+dmr_tile,cell_area_um2,5744.55
 dmr_tile,core_area_um2,7372.11
 dmr_tile,die_area_um2,7425.54
 dmr_tile,excepted_endpoints,0
 dmr_tile,exceptions,2
-dmr_tile,hold_slack_ns,0.009026
+dmr_tile,hold_slack_ns,0.009492
 dmr_tile,period_ns,0.714
-dmr_tile,power_mw,35.0792
-dmr_tile,setup_slack_ns,0.021604
+dmr_tile,power_mw,35.0109
+dmr_tile,setup_slack_ns,0.012324
 dmr_tile,synth_cells,34042
-dmr_tile,timed_endpoints,28862
-dmr_tile,wire_length_um,137696
+dmr_tile,timed_endpoints,28798
+dmr_tile,wire_length_um,137052
 dmr_tile_eco,bench_latency_cycles,23
 dmr_tile_eco,bench_samples_per_kclk,8000
 dmr_tile_eco,cell_area_um2,5744.55
