@@ -505,7 +505,46 @@ the register nearest the mean clock arrival, so a chip flow that reads them
 needs those procedures. The views were built by ``make handoff`` from the
 layouts of run R17.
 
-11. Not checked
+11. Spare cells and metal-only changes
+======================================
+
+Each level carries clusters of spare cells in its base layer
+(Souris-DMR moire detector and corrector, section 11.2), 16 in the tile
+and 56 at the top, when built with ``TILE_SPARES=1`` and ``TOP_SPARES=1``.
+The hand-off views of this release come from the default build, which has
+no spares yet, since the top has not closed with them (run R19).
+``make handoff`` writes a list of them for each level
+(``dmr_tile_spares.tsv`` and ``souris_dmr_spares.tsv``) with the instance,
+cell, Vt, place and cluster of every spare, taken from the level's
+post-ECO DEF by ``checks/spares.py``. Every placed cell of a level lies
+within 25 um of a cluster's centre.
+
+A functional change that the spares can carry is made in the metal and via
+layers of the post-ECO database, in the steps below.
+
+1. Synthesize the changed RTL and find the registers whose fan-in cones
+   differ. Map each new gate to a spare of the cluster nearest the logic
+   that it joins.
+2. Disconnect each used spare input from its cluster's tie net
+   (``spare_NN_lo``) and connect it to the new signal. Connect the used
+   spare output to its loads. Leave the tie cell in place, since other
+   spares of the cluster keep their ties.
+3. A spare flop is already clocked from a leaf of the tree beside it and
+   sits on a scan chain, so only its data input and its output change. A
+   new register takes the level's synchronous reset through the cluster's
+   AND gate or multiplexer.
+4. Remove the wires of every changed net, route them again incrementally,
+   and extract. No cell may move, so the sign-off's frozen check holds
+   ``base_layers`` against the post-ECO database.
+5. Sign off the level again with the changed RTL as its reference. Each
+   post-ECO level keeps at least 7 ps of setup and hold in both modes for
+   the new wires, and the flat run of the top with its tiles keeps 7 ps at
+   SS and FF.
+
+A change that needs more cells than one cluster, or a cell that no cluster
+has, takes the nearest clusters together or a base-layer change.
+
+12. Not checked
 ===============
 
 The items below have not been checked for this block, or were checked and

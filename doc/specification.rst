@@ -606,15 +606,22 @@ section on requests that meet).
 10. Scan and clock gating
 =========================
 
-Every flop is a scan flop, and every clock gate is an integrated gate whose
-test enable is ``scan_en``. The tile has 8 chains and the top 4. At the top
-ports, chains 0 to 3 are the top's own and chains 4+8k to 11+8k belong to
+Every flop is a scan flop, spare flops included (section 11.2), and every
+clock gate is an integrated gate whose test enable is ``scan_en``. The tile
+has 8 chains of 829 or 830 flops (6,638 flops) and the top 4 chains of 1,857
+flops (7,428 flops). With the spare clusters of section 11.2 the tile's
+chains hold 833 or 834 flops (32 of them spares) and the top's 1,885 (112
+of them spares).
+At the top ports, chains 0 to 3 are the top's own and chains 4+8k to 11+8k belong to
 tile k. Scan is inserted after the floorplan, and the RTL carries the scan
 ports with outputs tied low. A chain that crosses from one clock tree to the
 other gets a lockup latch. In the functional mode ``scan_en`` is 0.
 
 11. Floorplan
 =============
+
+11.1 Outlines and spine
+-----------------------
 
 The RTL is frozen at commit 8bdc924. The outlines follow from the frozen
 design's synthesized cell area (runs R03 and R08 in ``runs/``). The tile's
@@ -673,6 +680,104 @@ south edge.
 
 The tile routes on M1 to M6 and leaves 391 of its 1,172 M6 tracks, a band
 25 um deep along its spine edge, to the top. The top routes on M1 to M7.
+
+11.2 Spare cells
+----------------
+
+Both levels carry spare cells in their base layer, so that a later
+functional change can be made in the metal and via layers alone. The
+change is not known yet, so the spares are sized for the most common late
+fix, a new or changed control bit: a register fed through a 2-to-1
+multiplexer from a 4-input AND or OR of existing signals, with an inverter
+for a polarity and a buffer for a wire of up to 25 um. A cluster holds the
+cells listed below. It builds one such bit from its own cells, and its
+second flop and multiplexer serve a second bit.
+
+.. table:: Cells of one spare cluster
+
+   =======================  =====  ==========================================
+   Cell                     Count  Use
+   =======================  =====  ==========================================
+   ``SDFHx1_ASAP7_75t_R``   2      register, already on the scan chain and
+                                   the clock tree
+   ``AO22x1_ASAP7_75t_R``   2      2-to-1 multiplexer, with one inverter on
+                                   the select
+   ``INVx2_ASAP7_75t_R``    2      multiplexer select, polarity
+   ``AND4x1_ASAP7_75t_R``   1      4-input AND
+   ``OR4x1_ASAP7_75t_R``    1      4-input OR
+   ``NAND2x1_ASAP7_75t_R``  1      general logic
+   ``NOR2x1_ASAP7_75t_R``   1      general logic
+   ``BUFx4f_ASAP7_75t_R``   1      drive of a wire up to 25 um
+   ``TIELOx1_ASAP7_75t_R``  1      tie of every spare input of the cluster
+   =======================  =====  ==========================================
+
+A cluster is 12 cells on two rows, 3.19 um wide, 1.65 um2. Every spare is
+RVT, the product's Vt, since a control bit takes a short path and the spare
+itself must not need a swap later. In the tile every cluster is placed
+fixed before global placement, so the placer works around it. At the top
+the clusters go in after global placement and legalisation moves the cells
+under them aside, because the spine's clock tree and port paths follow the
+global placement closely and came out 20 ps worse in setup with the
+clusters placed first. Every spare carries dont_touch from placement on, so
+that no repair, no resize and no Vt recovery touches it. Its inputs go to
+the cluster's tie cell and its gate outputs are left open, so the function
+is unchanged.
+
+Every placed standard cell must lie within 25 um (Manhattan) of a cluster's
+centre. The clusters stand on a grid over each level's rows, at the free
+site nearest each grid point, and the flow adds a cluster wherever a row
+point is left more than 22 um from one. The 3 um kept back covers the
+spacing of the points that are tested and the cluster's size. The grids
+and clusters are listed below.
+
+.. table:: Spare cluster grids
+
+   ========  ============  ===========  ========  =====  ==========  =========
+   Level     Grid (um)     Grid points  Clusters  Cells  Area (um2)  Flops
+   ========  ============  ===========  ========  =====  ==========  =========
+   Tile      24.7 x 18.6   4 x 4        16        192    26.4        32
+   Top       23.0 x 16.7   18 x 3       56        672    92.3        112
+   ========  ============  ===========  ========  =====  ==========  =========
+
+The tile's grid covers its core, and the top's the spine. At the top, the
+grid line through the SRAM row puts a cluster into a bank slice wherever a
+grid point falls over a bank, between the slice's fence and the macro's
+halo, because a slice's middle is 21 um from the strips. Grid points that
+meet a cluster already placed within 11 um are dropped, and six clusters
+fill the gaps that the grid leaves, 50 on the grid in all. No cluster
+stands within 2.16 um of the mouth of a channel between two macros, nor
+within 6 um of the row where the channel ends, since every net of the
+channel leaves through it: a cluster at the mouth of a bank slice
+overflowed global routing there. The spares take 0.5% of the tile's
+standard-cell area and 1.7% of the top's, against a limit of 3%.
+
+The clusters are placed only when a level is built with ``TILE_SPARES=1``
+or ``TOP_SPARES=1``, and the default build places none, so that it still
+gives release 1.1's layouts. The tile with its spares closed and passed its
+sign-off (run R19). The top has not closed with them: its clusters cost
+22 ps or more of setup at global route on the SRAM read paths into the
+feeders, and the top built on the views of the tile with spares, even
+without spares of its own, kept router markers along the pin edge of bank
+2's 256x64 SRAM (run R19).
+
+A spare flop is a scan flop like every other. Its data input is tied low,
+its scan enable is on ``scan_en`` and it is stitched into a chain by its
+place, so the chains stay balanced (section 10). Where its scan output's
+wire is slow, the flow buffers that net and leaves the flop as it is. Its
+clock comes from the tree from the start. In the tile it is a sink of the
+tree builder like every other register, and its leaf is balanced with the
+rest. At the top its clock pin is taken off before the tree is built. After it,
+each cluster's two flops get a twin of the leaf buffer that drives the
+flops nearest them, fed from the same net and placed at the cluster, as the
+SRAMs do (section 12), leaves of clock gates left out. Built as sinks, the
+spares made the top's tree about 40 ps deeper and spread its registers over
+68 ps, against 41 ps without them. Hung on the nearest leaf itself, one
+spare flop came 160 ps late through up to 29.5 um of leaf wire. A
+spare flop that is taken into use therefore arrives with the flops around
+it and needs no new branch. No flop of the design has a reset pin, and the
+resets are synchronous (section 7.2), so a new register takes its reset
+through the cluster's AND gate or multiplexer from the level's reset
+register.
 
 12. Power and clock structure
 =============================
