@@ -47,6 +47,9 @@ sign-off's DRC.
    R17     top     6           GDS          +12        0         +15   0         0     5,540
    R17     both    6           ECO GDS      +4         0         +11   0         0     5,540
    R18     both    6           ECO GDS      +9         0         +11   0         0     5,540
+   R19     tile    6           GDS spares   +16        0         +9    0         0     5,783
+   R19     top     6           route spare  -18        0         -12   0         36    --
+   R19     top     6           route        -117       -1.5      -13   0         37    --
    ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
 
 The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
@@ -55,15 +58,19 @@ The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
 ``r08_tile_route.rst``, ``r09_top_signoff.rst``, ``r10_tile_vt_eco.rst``,
 ``r11_top_ir_standin.rst``, ``r12_tile_power.rst``, ``r13_top_closure.rst``,
 ``r14_eco_signoff.rst``, ``r15_rebuild_and_drop_model.rst``,
-``r16_flat_eco_and_grid.rst``, ``r17_top_grid_and_tile_clocks.rst`` and
-``r18_eco_guard.rst``. R13's slacks are the flow's, and R14's the
+``r16_flat_eco_and_grid.rst``, ``r17_top_grid_and_tile_clocks.rst``,
+``r18_eco_guard.rst`` and ``r19_spare_cells.rst``. R13's slacks are the flow's, and R14's the
 sign-off's of the top after its ECO. R15 rebuilt R13 and R14 from a clean
 clone, with equal files, and holds the whole runs before the ECO. R16's
 first row is the best of its three grid layouts at global route, and its
 second the flat run after the ECO with the flat check. R17's first row is
 grid i's layout rebuilt at global route, its second the final top with the
 flow's slacks, and its third the flat run after the ECO. R18's row is the
-flat run after its ECO, on R17's layouts before the ECO. ``release_1.0.sha256``
+flat run after its ECO, on R17's layouts before the ECO. R19's rows are
+the tile with spares (flow's final slacks, its sign-off's DRC), the top
+with spares placed after global placement, and the top without spares on
+the views of the tile with spares, both routed with markers left.
+``release_1.0.sha256``
 holds the hashes of release 1.0's layouts before the ECO, written by
 ``sha256sum`` from R17's build, and ``make release-layouts`` compares a
 rebuild with them. R02 ran on scratch netlists from the project's
