@@ -95,10 +95,13 @@ sign-off less the ECO session read as listed below.
    ``dmr_tile``  hold, FF    8,725      -2.8    -1.6              -0.4    +20.2
    ============  ==========  =========  ======  ================  ======  =======
 
-The tile's guards (``flow/tile/eco_guard.tcl``) are set from this table for
-the release's target of +7.0 ps at sign-off. Setup keeps 7.0 ps in the
-flow's terms, 1.5 ps above what the lowest offset asks. Hold keeps 10.5 ps,
-the target plus 2.8 ps and 0.7 ps in hand.
+For release 1.2's target of +7.0 ps at sign-off this table gives the tile
+guards of setup 7.0 ps in the flow's terms, 1.5 ps above what the lowest
+offset asks, and hold 10.5 ps, the target plus 2.8 ps and 0.7 ps in hand,
+with the checks' margins 1 ps below them. They are not yet in
+``flow/tile/eco_guard.tcl``, which keeps release 1.1's guards, since the
+default build still gives release 1.1's tile and its recovery must
+reproduce release 1.1.
 
 4. Wire model
 =============

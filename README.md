@@ -14,7 +14,11 @@ holds the line buffers (16 SRAMs), the feeder, a two-port confidence store
 and the AXI4-Lite registers in a spine between two rows of four hardened
 tiles `dmr_tile`, one per 256-pixel lane. This is release 1.1 of the
 block: the layouts of release 1.0 (commit db27851, run R17) with the Vt
-recovery of commit b55beaf (run R18).
+recovery of commit b55beaf (run R18). Release 1.1 builds from commit
+dd24d43, and the default build of this commit gives the same layouts
+before the ECO (R19). Release 1.2, the same design with spare cells in the
+base layer of both levels, is in progress and not declared (section
+Release 1.2).
 
 ![Top-level layout](doc/layout.png)
 
@@ -79,7 +83,39 @@ Vt shares and leakage, and the floorplan and scan targets.
 
 Open, in `signoff/pending` with its figure: the top spine's utilization of
 57.4% against 62%, an own target that the sign-off command does not
-measure.
+measure, and the spare cells of both levels (R19), which the default build
+does not place yet.
+
+## Release 1.2
+
+Release 1.2 adds clusters of spare cells to the base layer of both levels,
+so that a later functional change can be made in metal alone. Its state at
+this commit, from run R19 (`runs/r19_spare_cells.rst`), is as follows.
+
+- The spare set is designed (specification section 11.2): a cluster of 12
+  RVT cells on two rows (two scan flops, two AO22 multiplexers, two
+  inverters, AND4, OR4, NAND2, NOR2, BUFx4f and a tie cell), 16 clusters in
+  the tile and 56 at the top, every cell within 25 um of a cluster. The
+  flow places them with `TILE_SPARES=1` and `TOP_SPARES=1`; the default
+  build places none.
+- The tile built with its spares closed: 192 spares, 0.46% of its cell
+  area, 0.026 uW at TT, chains of 833 and 834 flops. A whole sign-off run
+  gave SIGNOFF PASS with setup +21.6 ps and hold +9.0 ps, the own
+  equivalence run passed and scan shift passed on 8 of 8 chains. The own
+  spare check (`checks/spares.py`) passed on its final layout and failed,
+  as it must, with one cluster removed.
+- The top did not close. Its clusters cost 22 ps or more of setup at
+  global route on the SRAM read paths into the feeders in every placement
+  tried, and every routed top built on the views of the tile with spares,
+  with or without its own spares, kept router markers along the pin edge
+  of bank 2's 256x64 SRAM. The Vt recovery, the post-ECO sign-offs and the
+  release runs of release 1.2 were therefore not run.
+- The correlation of the closed tile with spares gives recovery guards of
+  setup 7.0 ps and hold 10.5 ps in the flow's terms for release 1.2's
+  +7.0 ps target. `flow/tile/eco_guard.tcl` keeps release 1.1's guards
+  until the default build carries the spares. The flow's wire model was
+  not calibrated to the sign-off's: the offsets differ in sign between the
+  levels, and the per-level guards take them up.
 
 ## Changes since release 1.0
 
@@ -133,7 +169,12 @@ RTL, and scan shift through every chain, and ends with a pass and fail
 count. `make signoff` builds both levels from a clean checkout to GDS,
 applies the Vt ECO to each, and runs the sign-off command before and after
 the ECO and every own check, the Vt shares after the ECO (`make vt-eco`)
-and the comparison with release 1.0's layouts included. After a post-ECO
+and the comparison with release 1.0's layouts included, and the spare
+checks (`make spares-check spares-eco spares-bad`), which report a level
+whose spares are listed as pending as open. `make TILE_SPARES=1
+TOP_SPARES=1 ...` builds the levels with their spare clusters, after the
+placements are rebuilt (`-W flow/tile/place.tcl -W flow/top/place.tcl`).
+After a post-ECO
 sign-off run, `make eco-correlation` times both post-ECO levels in the
 flow beside it, endpoint by endpoint. `make handoff` collects the post-ECO GDS,
 netlist, SPEF and swap list of each level, the tile's LEF, Liberty and
