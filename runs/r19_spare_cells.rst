@@ -174,7 +174,11 @@ The paths behind these figures were read at each step.
 * Two route-stage changes were tried on the top without spares at global
   route only: a capacity adjustment of 0.10 on M2 to M7 read -83.7 ps, and
   one of 0.3 on M5 to M7 over bank 2's slice read -56.5 ps. Neither was
-  routed. A scripted cleanup of the markers of attempt 5 (wires of the 63
+  routed. The placement of this top with soft blockages over the strip
+  rows at every slice's mouth, 4 um deep, read -58.4 ps at global route and
+  was not routed either. At placement, the strip under bank 2's slice held
+  327 cells and 43.6 um2 in 16 x 4 um, against 207 cells and 32.1 um2 in
+  release 1.1's top. A scripted cleanup of the markers of attempt 5 (wires of the 63
   nets in markers removed and routed again) rose to 144 markers and was
   stopped.
 
@@ -188,7 +192,14 @@ commit's flow; its results are in section 6.
 6. Default build
 ================
 
-B0_RESULT
+``make BUILD=... gds-tile views-tile gds-top`` was run with this commit's
+flow and no spares, from synthesis, in a build folder of its own, with
+eight threads. The final DEF and GDS of both levels equal release 1.0's
+(``make release-layouts``, 4 of 4). The top routed with setup +11.6 ps and
+hold +28.0 ps at SS and no router marker, as in R17. The tile's and top's
+spare hooks (lists, dont_touch, the twin step and the freed buffers of the
+route stage) change nothing without spares, and release 1.1's recovery
+guards stand, so the default build is release 1.1.
 
 7. Not done
 ===========
