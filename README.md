@@ -24,7 +24,9 @@ Release 1.2).
 
 The picture is the routed top with its eight tiles (run R17; the Vt ECO
 moves no cell), scaled by `make picture`; `doc/layout_tile.png` shows the
-routed tile.
+routed tile. `doc/layout_tile_spares.png` shows the tile built with
+`TILE_SPARES=1`, its 16 spare clusters outlined in magenta (R19), drawn by
+the same picture rule and scaled to 800 pixels.
 
 ## Targets and results
 
