@@ -513,11 +513,19 @@ Each level carries clusters of spare cells in its base layer
 and 56 at the top, when built with ``TILE_SPARES=1`` and ``TOP_SPARES=1``.
 The hand-off views of this release come from the default build, which has
 no spares yet, since the top has not closed with them (run R19).
-``make handoff`` writes a list of them for each level
+For a level with spares, ``make handoff`` writes a list of them
 (``dmr_tile_spares.tsv`` and ``souris_dmr_spares.tsv``) with the instance,
 cell, Vt, place and cluster of every spare, taken from the level's
-post-ECO DEF by ``checks/spares.py``. Every placed cell of a level lies
-within 25 um of a cluster's centre.
+post-ECO DEF by ``checks/spares.py``. A level whose spares are listed as
+pending gets no list, so this release's hand-off has none. In the tile
+built with its spares every placed cell lies within 21.65 um of a
+cluster's centre, against a bound of 25 um.
+
+A spare flop at the top hangs on a twin of the leaf buffer nearest it, fed
+from that leaf's own net, so it arrives with the registers around it and
+within the clock-balance targets of section 2 without a new branch. In the
+tile the spare flops are sinks of the tree builder, balanced like every
+other register.
 
 A functional change that the spares can carry is made in the metal and via
 layers of the post-ECO database, in the steps below.
@@ -537,9 +545,10 @@ layers of the post-ECO database, in the steps below.
    and extract. No cell may move, so the sign-off's frozen check holds
    ``base_layers`` against the post-ECO database.
 5. Sign off the level again with the changed RTL as its reference. Each
-   post-ECO level keeps at least 7 ps of setup and hold in both modes for
-   the new wires, and the flat run of the top with its tiles keeps 7 ps at
-   SS and FF.
+   post-ECO level of release 1.2 is to keep at least 7 ps of setup and
+   hold in both modes for the new wires, and the flat run of the top with
+   its tiles 7 ps at SS and FF. No layout with spares has reached its
+   recovery yet, so these margins are targets, not figures.
 
 A change that needs more cells than one cluster, or a cell that no cluster
 has, takes the nearest clusters together or a base-layer change.
