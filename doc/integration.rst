@@ -522,10 +522,11 @@ built with its spares every placed cell lies within 21.65 um of a
 cluster's centre, against a bound of 25 um.
 
 A spare flop at the top hangs on a twin of the leaf buffer nearest it, fed
-from that leaf's own net, so it arrives with the registers around it and
-within the clock-balance targets of section 2 without a new branch. In the
-tile the spare flops are sinks of the tree builder, balanced like every
-other register.
+from that leaf's own net, so that it arrives with the registers around it
+and needs no new branch. No routed top with spares has measured that
+against the clock-balance targets of section 2 yet (run R19). In the tile
+the spare flops are sinks of the tree builder, balanced like every other
+register.
 
 A functional change that the spares can carry is made in the metal and via
 layers of the post-ECO database, in the steps below.
