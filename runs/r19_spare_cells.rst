@@ -201,6 +201,12 @@ spare hooks (lists, dont_touch, the twin step and the freed buffers of the
 route stage) change nothing without spares, and release 1.1's recovery
 guards stand, so the default build is release 1.1.
 
+``.ci/run`` was then run on a clean clone of commit 4b73c81 with an empty
+home folder. All 15 steps passed in about 45 minutes, ``release-layouts``
+among them: the clone's ``final.def`` of both levels and ``final.gds`` of
+the tile equal release 1.0's. The commits after it change documents,
+``signoff/pending`` and the tools' README only.
+
 7. Not done
 ===========
 
