@@ -128,7 +128,8 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	@for file in $(HANDOFF_TOP); do \
 	  name=$$(basename $$file); cp $$file $(HANDOFF)/souris_dmr/$${name/eco/souris_dmr}; \
 	done
-	@python3 checks/spares.py list --def $(TILE_ECO)/eco.def --lef $(SPARES_LEF_dmr_tile) \
+	@python3 checks/pending.py spares_dmr_tile || \
+	  python3 checks/spares.py list --def $(TILE_ECO)/eco.def --lef $(SPARES_LEF_dmr_tile) \
 	  -o $(HANDOFF)/dmr_tile/dmr_tile_spares.tsv
 	@python3 checks/pending.py spares_souris_dmr || \
 	  python3 checks/spares.py list --def $(TOP_ECO)/eco.def --lef $(SPARES_LEF_souris_dmr) \
