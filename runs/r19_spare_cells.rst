@@ -44,7 +44,7 @@ At TT the tile's 192 spares leak 0.026 uW by the kit's Liberty sums
 (``checks/leakage.py`` tables), 0.05% of the closed tile's 55.03 uW, and
 they are 0.52% of its 36,604 logic cells. The closed tile's Vt shares are
 RVT 69.8%, LVT 24.4% and SLVT 5.8% by count (70.8%, 24.3% and 4.9% by
-area). Its recovery was not run (section 7).
+area). Its recovery was not run (section 8).
 
 In the tile every other check of ``spares.py`` passed: each of the 16
 clusters holds the full mix, 400 spare inputs are on their own cluster's
@@ -182,6 +182,11 @@ The paths behind these figures were read at each step.
   nets in markers removed and routed again) rose to 144 markers and was
   stopped.
 
+The same routed top was built again from the same placement with six
+threads in place of eight, and gave the same figures, setup -117.0 ps and
+37 markers, so the result follows from the placement and not from the
+router's threads.
+
 Release 1.1's top routed without a marker on the views of the tile without
 spares (R17). The same routing problem now appears with views that differ
 only in the tile's spare cells, so the top's margin at bank 2's slice is
@@ -207,7 +212,27 @@ among them: the clone's ``final.def`` of both levels and ``final.gds`` of
 the tile equal release 1.0's. The commits after it change documents,
 ``signoff/pending`` and the tools' README only.
 
-7. Not done
+7. Rebuild from a clean checkout
+================================
+
+``make signoff`` was run on a clean clone of commit c1e9eef, without the
+sign-off's lock folder beside it, and stopped at ``handoff``, which wrote
+the tile's spare list unconditionally. It was run on again in the same
+clone after commit ec0e9b4 guarded that list, and went on from the
+hand-off. Its results when this record was written are these.
+
+* The ECO of both levels gave release 1.1's figures: the tile 5,154 swaps,
+  RVT 82.1%, TT leakage 53.56 to 31.46 uW, the top 4,419 swaps, RVT 93.4%,
+  132.18 to 31.62 uW, every per-corner and flat check passed.
+* ``spares_dmr_tile`` and ``spares_souris_dmr`` were reported open, and
+  ``make handoff`` wrote no spare list.
+* The whole sign-off run of ``dmr_tile`` gave SIGNOFF PASS with 27 checks
+  passed, setup +12.3 ps and hold +9.5 ps, release 1.1's figures.
+* The runs of ``souris_dmr``, ``dmr_tile_eco`` and ``souris_dmr_eco`` and
+  the own checks after them were still running, and are not reported
+  here.
+
+8. Not done
 ===========
 
 Release 1.2 is not declared. Its layouts with spares at both levels did
