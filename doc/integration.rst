@@ -131,7 +131,10 @@ minimum lengths are listed below.
    ====================  ===============  ==========================
 
 ``rst_n`` leaves the registers as they are, and ``s_axil_aresetn`` leaves
-the stream running. The port values during each reset and the outcome of a
+the stream running. ``rst_n`` resets the block alone. The fetch unit and the
+demosaic are not reset with it and may go on through it. They see the port
+values of section 4.2 of the ports and registers datasheet, so an output
+beat that is not accepted by assertion edge 2 is withdrawn. The port values during each reset and the outcome of a
 reset in mid-transaction are given in Souris-DMR ports and registers,
 sections 4 and 5.
 

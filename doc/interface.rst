@@ -104,7 +104,10 @@ specification's minimum is 8,000.
 
 The data path never stalls. A corrected beat that reaches the output while
 ``m_axis_tready`` is low waits in an output queue of 24 entries, and the
-input is paused in its place. The count O of outstanding beats is the number
+input is paused in its place. The queue is first in, first out. A beat is
+offered in every cycle from the one at whose end it would be accepted with
+the output ready (section 2.4) until it is accepted, so queued beats leave
+back to back while ``m_axis_tready`` is high. The count O of outstanding beats is the number
 of accepted input beats less the number of output beats accepted at earlier
 edges, so an output beat is counted one clock after the edge that accepts
 it. At the full rate 23 beats are in the block and O is 24. ``s_axis_tready`` is a register. It is high in the cycle
@@ -168,10 +171,13 @@ same pipeline although it leaves raw.
 
 The specification's limit is 24 clocks for every pixel. While
 ``m_axis_tready`` is low, pixels wait in the output queue and their latency
-grows with the stall. Once ``m_axis_tready`` has been high for 25 clocks, which is the pipeline
-depth of the count, at most 24 beats are in the block and at most one waits
-in the queue, so every pixel whose beat is accepted from then on while
-``m_axis_tready`` stays high has a latency of at most 24. The
+grows with the stall. After 25 clocks of ``m_axis_tready`` high, which is
+the pipeline depth of the count, at most 24 beats are in the block and at
+most one waits in the queue. A pixel whose beat is accepted at edge t, with
+``m_axis_tready`` high at each of the 25 edges t-25 to t-1, therefore has a
+latency of at most 24. The count of edges matters. A beat accepted at the
+25th edge of such a run, with ``m_axis_tready`` low at edge t-25, can still
+have a latency of 25 or more after a stall. The
 stage budget behind these figures is in section 5.3 of the specification.
 
 2.5 Malformed framing
@@ -312,12 +318,17 @@ below. The clocks must run while a reset is asserted.
    |                          | 1 and 2                                  | edge 1                                   |
    +--------------------------+------------------------------------------+------------------------------------------+
 
+The table applies edge by edge to any pattern of ``rst_n``. The stream
+ports are held in the cycle after edge t when ``rst_n`` was sampled low at
+edge t-1 or t-2. The top logic is in reset at edge t when ``rst_n`` was
+sampled low at edge t-2, and the tiles when it was sampled low at edge t-3.
+
 Input transfers accepted just before the ports are held are lost with the
 rest of the domain's state, and output transfers accepted at those edges are
-complete. The AXI4-Lite protocol requires the master to hold its valid
-signals low during reset, so an AW, W or AR handshake at assertion edge 1 of
-``s_axil_aresetn`` arises only with a master that is not reset with the
-slave.
+complete. The master must drive ``awvalid``, ``wvalid`` and ``arvalid`` low
+in every cycle in which ``s_axil_aresetn`` is low, as AXI4 requires, because
+the slave's readies are still high at assertion edge 1 and a handshake there
+is lost. ``bvalid`` and ``rvalid`` fall after assertion edge 1.
 
 4.2 Port values in reset
 ------------------------

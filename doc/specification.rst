@@ -385,9 +385,10 @@ set for the next clock only when all of the following hold:
 
 During an output stall O equals the number of beats in the block, which is
 therefore at most 25. Once the output has been ready for the pipeline depth
-of 25 clocks again, O exceeds that number by one, so at most 24 beats are in the block,
-at most one of them waits in the output queue, and every pixel keeps a
-latency of at most 24. The output queue holds 24 entries of eight pixels
+of 25 clocks again, O exceeds that number by one, so at most 24 beats are in
+the block and at most one of them waits in the output queue. Which beats
+then keep a latency of at most 24 is stated in section 2.4 of the ports and
+registers datasheet. The output queue holds 24 entries of eight pixels
 with their framing, which covers the 25 beats of a stall less the one in
 the output register. With the output ready and the queue empty the queue
 is bypassed.
@@ -499,9 +500,10 @@ that sample ``rst_n`` high from 1, the top logic leaves reset at edge 3 and
 the tiles at edge 4, and the first beat can be accepted at edge 4. On
 assertion the same distribution delay applies, so ``s_axis_tready`` and
 ``m_axis_tvalid`` fall after the second edge that samples ``rst_n`` low,
-and a beat accepted at the first two such edges is lost with the rest. One clock
-of reset clears every valid bit, and the minimum of two clocks makes every
-assertion span a rising edge of ``s_axil_aclk``.
+and a beat accepted at the first two such edges is lost with the rest. The
+minimum of two clocks keeps the top in reset until the last pixel that a
+tile launches before its own reset has reached the output stage, and makes
+every assertion span a rising edge of ``s_axil_aclk``.
 
 ``s_axil_aresetn`` alone returns ``CTRL``, ``THRESH`` and ``GAIN`` to their
 reset values and ends any AXI4-Lite transaction without a response. The core goes on. A
