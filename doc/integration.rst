@@ -134,7 +134,9 @@ minimum lengths are listed below.
 the stream running. ``rst_n`` resets the block alone. The fetch unit and the
 demosaic are not reset with it and may go on through it. They see the port
 values of section 4.2 of the ports and registers datasheet, so an output
-beat that is not accepted by assertion edge 2 is withdrawn. The port values during each reset and the outcome of a
+beat that is not accepted by assertion edge 2 is withdrawn. A fetch unit that
+goes on with a stripe that the reset cut off loses the rest of that stripe,
+and its next stripe is processed as after a reset between stripes. The port values during each reset and the outcome of a
 reset in mid-transaction are given in Souris-DMR ports and registers,
 sections 4 and 5.
 

@@ -183,18 +183,24 @@ stage budget behind these figures is in section 5.3 of the specification.
 2.5 Malformed framing
 ---------------------
 
-The block never drops or inserts a beat because of its framing signals. It
-follows its own count, sets the sticky ``STATUS.FRAME_ERR`` at the edge that
-accepts a beat whose framing disagrees with that count, and otherwise
-processes the beat as counted. The cases are listed below.
+After ``rst_n`` the block discards every beat up to the first one with
+``tuser[0]``, because the source may go on with a stripe that the reset cut
+off. Apart from that, the block never drops or inserts a beat because of its
+framing signals. It follows its own count, sets the sticky
+``STATUS.FRAME_ERR`` at the edge that accepts a beat whose framing disagrees
+with that count, and otherwise processes the beat as counted. The cases are
+listed below.
 
 .. table:: Malformed framing
 
    +----------------------------------------------+----------------------------------------------------------------+
    | Beat accepted                                | Outcome                                                        |
    +==============================================+================================================================+
-   | Without ``tuser[0]`` while no stripe is open | ``FRAME_ERR`` is set. The beat is taken as row 0, column 0 of  |
-   |                                              | a new stripe, and its output beat carries ``tuser[0]``.        |
+   | Without ``tuser[0]`` after ``rst_n``, before | Discarded, with no output beat and no credit. ``FRAME_ERR`` is |
+   | any beat with ``tuser[0]``                   | not set, and ``s_axis_tready`` stays high.                     |
+   +----------------------------------------------+----------------------------------------------------------------+
+   | Without ``tuser[0]`` while no stripe is      | ``FRAME_ERR`` is set. The beat is taken as row 0, column 0 of  |
+   | open, after an earlier stripe                | a new stripe, and its output beat carries ``tuser[0]``.        |
    +----------------------------------------------+----------------------------------------------------------------+
    | With ``tuser[0]`` while a stripe is open     | ``FRAME_ERR`` is set. The beat is taken as the next counted    |
    |                                              | column of the open stripe, which goes on.                      |
@@ -208,7 +214,10 @@ processes the beat as counted. The cases are listed below.
    | Without ``tuser[1]`` at column 255           | No error. The stripe goes on with its next row.                |
    +----------------------------------------------+----------------------------------------------------------------+
 
-A stripe is closed only by ``tuser[1]`` at counted column 255. A lost
+A stripe is closed only by ``tuser[1]`` at counted column 255, or by
+``rst_n``. A source that frames correctly therefore stays in step with the
+count through any ``rst_n``, since the count restarts at its next
+``tuser[0]``. A lost
 ``tuser[1]`` therefore joins two stripes into one, processed with the settings
 of the first, up to the next correctly framed last beat. A stripe of more than
 65,535 rows is outside the specification. When the input stops inside a row,
@@ -365,8 +374,8 @@ sequencer, ``STATUS`` and ``STRIPES``. Pixels in flight are lost, and the
 stripe in progress is not counted. The line buffers and the confidence store
 keep their contents, because a new stripe writes every location before it
 reads it. The register file keeps its values, and the shadows reload from it
-because the block is drained after reset. The first beat accepted after reset
-opens a new stripe (section 2.5).
+because the block is drained after reset. The block then discards beats up to
+the first one with ``tuser[0]``, which opens a new stripe (section 2.5).
 
 ``s_axil_aresetn`` alone returns ``CTRL``, ``THRESH`` and ``GAIN`` to their
 reset values and ends any AXI4-Lite transaction without a response. The core
@@ -424,7 +433,8 @@ the ports.
    | edge that accepts a read                     | ``BUSY`` reads 0 at the edge that accepts a stripe's first beat.   |
    +----------------------------------------------+--------------------------------------------------------------------+
    | A stream beat offered in the first cycle     | The beat waits. ``s_axis_tready`` rises after release edge 3 and   |
-   | after ``rst_n`` ends                         | the beat is accepted at release edge 4. It opens a new stripe.     |
+   | after ``rst_n`` ends                         | the beat is accepted at release edge 4. With ``tuser[0]`` it opens |
+   |                                              | a new stripe, and without it is discarded (section 2.5).           |
    +----------------------------------------------+--------------------------------------------------------------------+
    | A stream beat offered in the first cycle     | The stream is not affected. A stripe whose first beat is accepted  |
    | after ``s_axil_aresetn`` ends                | no later than release edge 2 of ``s_axil_aresetn`` takes the reset |
@@ -443,7 +453,9 @@ the ports.
    +----------------------------------------------+--------------------------------------------------------------------+
    | ``rst_n`` during a stripe or its drain       | Pixels in flight are lost and the stripe is not counted in         |
    |                                              | ``STRIPES``. A source that goes on with the old stripe after reset |
-   |                                              | opens a new stripe and sets ``FRAME_ERR`` (section 2.5).           |
+   |                                              | has the rest of it discarded without ``FRAME_ERR``. Its next       |
+   |                                              | stripe is processed, framed, counted and configured as after a     |
+   |                                              | reset between stripes (section 2.5).                               |
    +----------------------------------------------+--------------------------------------------------------------------+
    | ``s_axil_aresetn`` during a stripe or its    | The stream goes on with the shadows it holds. The next stripe      |
    | drain                                        | takes the reset values unless they are written again first.        |

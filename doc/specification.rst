@@ -89,10 +89,18 @@ of a stripe (row 0, column 0), and the column counter restarts at 0 after
 column 255. A stripe ends with the beat at column 255 that carries
 ``tuser[1]``.
 
-The block takes malformed framing as counted and records it in the sticky
-``FRAME_ERR`` status bit, which is set at the edge that accepts the beat:
+After ``rst_n`` the block discards every beat up to the first one that
+carries ``tuser[0]``, which opens the first stripe. A source that goes on
+with a stripe that the reset cut off thus loses the rest of that stripe, and
+its next stripe is processed as after a reset between stripes. A discarded
+beat is handshaken at the full rate, gives no output and does not set
+``FRAME_ERR``.
 
-* a first beat of a stripe without ``tuser[0]``,
+Once a stripe has opened, the block takes malformed framing as counted and
+records it in the sticky ``FRAME_ERR`` status bit, which is set at the edge
+that accepts the beat:
+
+* a first beat of a stripe without ``tuser[0]`` after an earlier stripe,
 * a ``tuser[0]`` beat while a stripe is open (taken as the next column),
 * a beat whose ``tlast`` differs from (column = 255),
 * a ``tuser[1]`` beat that is not at column 255 (the stripe goes on).

@@ -454,6 +454,55 @@ def lane_correct(lane, conf, sconf, cfg):
 
 
 # ---------------------------------------------------------------------------
+# Stream framing
+# ---------------------------------------------------------------------------
+
+# Marks the point in a beat list at which rst_n cleared the block
+RESET = None
+
+
+def frame_stream(beats):
+    """Stripes that the block forms from its accepted input beats.
+
+    beats lists every accepted beat in order as (tuser0, tuser1, tlast), with
+    RESET where rst_n cleared the block; the beats lost at its assertion edges
+    are left out. After RESET, and at the start, beats up to the first with
+    tuser0 are discarded without FRAME_ERR. Otherwise a beat is placed by the
+    count alone, and one whose framing disagrees with the count sets FRAME_ERR
+    (interface section 2.5). A stripe closes only on tuser1 at counted column
+    255, so one still open at RESET or at the end is left out.
+
+    Returns (stripes, frame_err): each stripe lists the indices into beats of
+    its beats, row by row, and frame_err is FRAME_ERR after the last beat.
+    """
+    stripes = []
+    frame_err = False
+    seeking = True
+    current = None
+    for index, beat in enumerate(beats):
+        if beat is RESET:
+            seeking = True
+            current = None
+            frame_err = False
+            continue
+        first, last_of_stripe, last_of_row = (bool(bit) for bit in beat)
+        if seeking and not first:
+            continue
+        seeking = False
+        opening = current is None
+        column_last = not opening and len(current) % COLUMNS == COLUMNS - 1
+        if first != opening or last_of_row != column_last or (last_of_stripe and not column_last):
+            frame_err = True
+        if opening:
+            current = []
+        current.append(index)
+        if last_of_stripe and column_last:
+            stripes.append(current)
+            current = None
+    return stripes, frame_err
+
+
+# ---------------------------------------------------------------------------
 # Public entry points
 # ---------------------------------------------------------------------------
 

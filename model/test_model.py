@@ -381,3 +381,66 @@ def test_steps_move_the_output():
 
         # One count on the part moves the output
         assert gen_cases.on_step(P, (i, part, sign), cfg, coefficients)
+
+
+# ---------------------------------------------------------------------------
+# Stream framing
+# ---------------------------------------------------------------------------
+
+def source_stripe(rows):
+    """Correctly framed beats of one stripe."""
+    beats = []
+    for r in range(rows):
+        for c in range(model.COLUMNS):
+            beats.append((r == 0 and c == 0, r == rows - 1 and c == model.COLUMNS - 1, c == model.COLUMNS - 1))
+    return beats
+
+
+def test_framing_clean_stripes():
+    beats = source_stripe(2) + source_stripe(1)
+    stripes, frame_err = model.frame_stream(beats)
+    assert [len(s) for s in stripes] == [512, 256]
+    assert not frame_err
+
+
+def test_framing_reset_inside_stripe():
+    # Columns 100 and 101 of row 0 are lost at the assertion edges
+    cut = source_stripe(2)
+    beats = cut[:100] + [model.RESET] + cut[102:]
+    tail = [source_stripe(1) for _ in range(3)]
+    for stripe in tail:
+        beats += stripe
+    stripes, frame_err = model.frame_stream(beats)
+    start = 100 + 1 + len(cut) - 102
+    assert stripes == [list(range(start + 256 * k, start + 256 * (k + 1))) for k in range(3)]
+    assert not frame_err
+
+
+@pytest.mark.parametrize("lost", [1, 2])
+def test_framing_reset_at_stripe_start(lost):
+    first = source_stripe(1)
+    beats = [model.RESET] + first[lost:] + source_stripe(1) + source_stripe(1)
+    stripes, frame_err = model.frame_stream(beats)
+    start = 1 + 256 - lost
+    assert stripes == [list(range(start, start + 256)), list(range(start + 256, start + 512))]
+    assert not frame_err
+
+
+def test_framing_errors_follow_the_count():
+    # A lost tuser[1] joins two stripes, a stray tuser[0] is a column
+    first, second = source_stripe(1), source_stripe(1)
+    joined = first[:255] + [(False, False, True)] + second
+    stripes, frame_err = model.frame_stream(joined)
+    assert [len(s) for s in stripes] == [512]
+    assert frame_err
+    # A beat without tuser[0] after a closed stripe opens the next
+    beats = source_stripe(1) + [(False, False, False)] + source_stripe(1)[1:]
+    stripes, frame_err = model.frame_stream(beats)
+    assert [len(s) for s in stripes] == [256, 256]
+    assert frame_err
+    # tuser[1] off column 255 does not close the stripe
+    beats = source_stripe(1)
+    beats[10] = (False, True, False)
+    stripes, frame_err = model.frame_stream(beats)
+    assert [len(s) for s in stripes] == [256]
+    assert frame_err

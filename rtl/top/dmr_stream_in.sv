@@ -36,6 +36,7 @@ module dmr_stream_in
   localparam int COUNT_BITS = $clog2(CREDIT_LIMIT + 1);
 
   logic                   stripe_open;
+  logic                   seek_start;
   logic [7:0]             column;
   logic [7:0]             address;
   logic [15:0]            row;
@@ -44,6 +45,8 @@ module dmr_stream_in
   logic                   status_clear_seen;
   logic                   status_clear_now;
 
+  logic                   in_handshake;
+  logic                   in_discard;
   logic                   in_accept;
   logic                   first_beat;
   logic                   column_last;
@@ -60,8 +63,21 @@ module dmr_stream_in
   logic                   ready_kept;
   logic                   ready_taken;
 
+  // Beats ahead of the first tuser[0] after reset are discarded, since the
+  // source may go on with a stripe that the reset cut off
+  assign in_handshake = s_axis_tvalid && s_axis_tready;
+  assign in_discard   = seek_start && !s_axis_tuser[0];
+  assign in_accept    = in_handshake && !in_discard;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seek_start <= 1'b1;
+    end else if (in_accept) begin
+      seek_start <= 1'b0;
+    end
+  end
+
   // Position of the accepted beat, from the count alone
-  assign in_accept   = s_axis_tvalid && s_axis_tready;
   assign first_beat  = !stripe_open;
   assign column_last = stripe_open && column == 8'(COLUMNS - 1);
   assign stripe_last = s_axis_tuser[1] && column_last;
