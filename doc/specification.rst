@@ -84,17 +84,15 @@ the output.
    ============  ==================================================
 
 A stripe has 256 columns and any number of rows from 1 to 65,535. The block
-counts columns itself. A beat accepted with no stripe open is the first beat
-of a stripe (row 0, column 0), and the column counter restarts at 0 after
-column 255. A stripe ends with the beat at column 255 that carries
-``tuser[1]``.
-
-After ``rst_n`` the block discards every beat up to the first one that
-carries ``tuser[0]``, which opens the first stripe. A source that goes on
-with a stripe that the reset cut off thus loses the rest of that stripe, and
-its next stripe is processed as after a reset between stripes. A discarded
-beat is handshaken at the full rate, gives no output and does not set
-``FRAME_ERR``.
+counts columns itself. After ``rst_n`` it discards every beat up to the
+first one that carries ``tuser[0]``, which opens the first stripe. A source
+that goes on with a stripe that the reset cut off thus loses the rest of
+that stripe, and its next stripe is processed as after a reset between
+stripes. A discarded beat is handshaken at the full rate, gives no output
+and does not set ``FRAME_ERR``. From the first stripe on, a beat accepted
+with no stripe open is the first beat of a stripe (row 0, column 0), and
+the column counter restarts at 0 after column 255. A stripe ends with the
+beat at column 255 that carries ``tuser[1]``.
 
 Once a stripe has opened, the block takes malformed framing as counted and
 records it in the sticky ``FRAME_ERR`` status bit, which is set at the edge
@@ -500,7 +498,8 @@ Both resets are synchronous and active low.
 
 ``rst_n`` alone clears the stream position, every pipeline valid bit, the
 output queue, the drain state, the credit count, the confidence store
-sequencer and ``STATUS``. Pixels in flight are lost, and line-buffer and
+sequencer and ``STATUS``, and sets the stream input to discard beats up to
+the next ``tuser[0]`` (section 3). Pixels in flight are lost, and line-buffer and
 confidence-store contents are not cleared (a new stripe never reads them
 before writing). The register file keeps its values, and the shadows reload
 from it because the block is drained after reset. Counting the rising edges

@@ -291,6 +291,7 @@ module souris_dmr_tb;
 
   // Stream state after the last edge; an output beat leaves the count one edge late
   bit          stripe_open    = 1'b0;
+  bit          seek_start     = 1'b1;
   int          column         = 0;
   int          outstanding    = 0;
   bit          out_uncounted  = 1'b0;
@@ -302,8 +303,10 @@ module souris_dmr_tb;
   stripe_run_t runs[$];
   expected_t   expected[$];
   longint      accept_edges[$];
-  int          beats_accepted = 0;
-  int          beats_sent     = 0;
+  int          beats_accepted  = 0;
+  int          beats_sent      = 0;
+  int          beats_discarded = 0;
+  int          beats_out       = 0;
 
   // Output handshake history
   longint       ready_since     = 0;
@@ -334,18 +337,19 @@ module souris_dmr_tb;
 
   // Cases reached, for runs that must reach them
   int          cover_cut[-2:2];
-  int          cover_set_clear   = 0;
-  int          cover_read_write  = 0;
-  int          cover_busy_start  = 0;
-  int          cover_core_first  = 0;
-  int          cover_axil_first  = 0;
-  int          cover_drain_exact = 0;
-  int          cover_lost_axil   = 0;
-  int          cover_flat_lanes  = 0;
-  int          cover_bound       = 0;
-  int          cover_limit_late  = 0;
-  int          cover_limit_stall = 0;
-  int          cover_busy_lag    = 0;
+  int          cover_set_clear     = 0;
+  int          cover_read_write    = 0;
+  int          cover_busy_start    = 0;
+  int          cover_core_first    = 0;
+  int          cover_discard_first = 0;
+  int          cover_axil_first    = 0;
+  int          cover_drain_exact   = 0;
+  int          cover_lost_axil     = 0;
+  int          cover_flat_lanes    = 0;
+  int          cover_bound         = 0;
+  int          cover_limit_late    = 0;
+  int          cover_limit_stall   = 0;
+  int          cover_busy_lag      = 0;
   int          cover_drain_stall[1:DRAIN_CLOCKS];
 
   // Output handshake of the last edges, newest in bit 0 or entry 0
@@ -435,6 +439,7 @@ module souris_dmr_tb;
     int           latency;
     bit           opens;
     bit           closes;
+    bit           discarded;
     logic [2:0]   in_framing;
 
     in_accept       = s_axis_tvalid && s_axis_tready;
@@ -577,6 +582,7 @@ module souris_dmr_tb;
       core_release = edge_number;
     if (top_reset) begin
       stripe_open   = 1'b0;
+      seek_start    = 1'b1;
       column        = 0;
       outstanding   = 0;
       out_uncounted = 1'b0;
@@ -595,6 +601,7 @@ module souris_dmr_tb;
       // Output beat
       if (out_accept && core_checked) begin
         last_progress = edge_number;
+        beats_out++;
         if (expected.size() == 0) begin
           fail("output beat accepted with none outstanding");
         end else begin
@@ -654,8 +661,16 @@ module souris_dmr_tb;
         end
       end
 
+      // Beats ahead of the first tuser[0] after rst_n are discarded
+      discarded = in_accept && core_checked && seek_start && !s_axis_tuser[0];
+      if (discarded) begin
+        beats_discarded++;
+        if (edge_number == core_release + 3)
+          cover_discard_first++;
+      end
+
       // Input beat, with the framing checked against the count
-      if (in_accept && core_checked) begin
+      if (in_accept && core_checked && !discarded) begin
         in_framing   = {s_axis_tuser, s_axis_tlast};
         opens        = !stripe_open;
         count_column = opens ? 0 : column;
@@ -694,6 +709,7 @@ module souris_dmr_tb;
         accept_edges.push_back(edge_number);
         beats_accepted++;
         outstanding++;
+        seek_start = 1'b0;
         if (expected.size() == 1)
           last_progress = edge_number;
         column      = count_column == COLUMNS - 1 ? 0 : count_column + 1;
@@ -706,7 +722,7 @@ module souris_dmr_tb;
           end
         end
       end
-      closed_last = in_accept && core_checked && closes;
+      closed_last = in_accept && core_checked && !discarded && closes;
 
       // Set wins over a clear at the same edge
       if (set_error && status_clear)
@@ -1002,6 +1018,15 @@ module souris_dmr_tb;
 
     axil_read(address, 1'b1, data, done);
     check(done, $sformatf("read of %h ended by reset", address));
+  endtask
+
+  // Read against a fixed value as well as the register model
+  task automatic read_expect(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    bit          done;
+
+    axil_read(address, 1'b1, data, done);
+    check(done && data === value, $sformatf("read of %h gave %h, expected %h", address, data, value));
   endtask
 
   task automatic write_settings(settings_t settings);
@@ -1602,6 +1627,166 @@ module souris_dmr_tb;
                                                     cover_core_first, passes + 1));
   endtask
 
+  // Framing, settings and count of the stripes after a cut one
+  function automatic void check_later_runs(int first_run, int case_id, int count);
+    stripe_run_t run;
+
+    check(runs.size() == first_run + count, $sformatf("%0d stripes after the cut one, expected %0d",
+                                                      runs.size() - first_run, count));
+    for (int i = first_run; i < runs.size(); i++) begin
+      run = runs[i];
+      check(run.case_id == case_id && run.beats == run.rows * COLUMNS && run.last_edge > 0,
+            $sformatf("stripe %0d of %s opened at edge %0d with %0d beats, last beat out at edge %0d",
+                      run.stripe, cases[run.case_id].name, run.first_edge, run.beats, run.last_edge));
+      check(run.mode == MODE_MODEL && run.settings == cases[case_id].settings[run.stripe],
+            $sformatf("stripe %0d of %s ran with settings %h", run.stripe, cases[run.case_id].name, run.settings));
+    end
+  endfunction
+
+  // rst_n at columns 100 and 101 of a 2-row stripe, and the source goes on with it.
+  // The later stripes are shapes 0 and 1 of one row, then 4 rows of shapes 2,
+  // because a 1-row stripe leaves raw whatever its settings.
+  task automatic run_reset_cut();
+    int     defaults;
+    int     shapes;
+    int     first_run;
+    int     out_before;
+    int     rest;
+    longint first_edge;
+
+    defaults = load_case("defaults");
+    shapes = load_case("shapes");
+    edge_limit = 20000;
+    check(cases[shapes].changed_pixels(2, 4) > 0, "the first rows of shapes stripe 2 do not tell the settings apart");
+    start_up();
+    read_all();
+
+    // Cut stripe at the reset values, with the next settings written while it is open
+    out_before = 0;
+    fork
+      send_stripe(defaults, 0, 2, 1'b1);
+      begin
+        while (!(runs.size() == 1))
+          @(posedge clk);
+        first_edge = runs[0].first_edge;
+        write_settings(cases[shapes].settings[0]);
+        check(edge_number < first_edge + 99, "settings write not done before the reset");
+        wait_edge(first_edge + 99);
+        pulse_core_reset(2);
+        wait_edge(first_edge + 104);
+        out_before = beats_out;
+
+        // Drained while the rest of the stripe is discarded
+        read_expect(ADDR_STATUS, 32'h0);
+        read_expect(ADDR_STRIPES, 32'h0);
+        check(beats_discarded > 0 && runs.size() == 1, "STATUS not read while beats were discarded");
+      end
+    join
+    first_run = runs.size();
+
+    // Three later stripes, each with settings written while the one before is open
+    for (int i = 0; i < 3; i++)
+      fork
+        send_stripe(shapes, i, i < 2 ? 1 : 4, i < 2);
+        begin
+          if (i < 2) begin
+            while (!(runs.size() == first_run + i + 1))
+              @(posedge clk);
+            write_settings(cases[shapes].settings[i + 1]);
+          end
+        end
+      join
+    wait_drained();
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_STRIPES, 32'd3);
+    read_all();
+
+    rest = 2 * COLUMNS - 102;
+    check(runs[0].beats == 102,
+          $sformatf("cut stripe took %0d beats before the reset, expected columns 0 to 101", runs[0].beats));
+    check(beats_discarded == rest, $sformatf("%0d beats discarded, expected %0d", beats_discarded, rest));
+    check(cover_discard_first == 1, "column 102 not accepted at release edge 4");
+    check(first_run < runs.size() && runs[first_run].first_edge == core_release + 3 + rest,
+          "discarded beats not accepted back to back up to the next stripe");
+    check_later_runs(first_run, shapes, 3);
+    check(beats_out - out_before == 6 * COLUMNS,
+          $sformatf("%0d output beats after the reset, expected %0d", beats_out - out_before, 6 * COLUMNS));
+  endtask
+
+  // rst_n while drained, as the source starts a 1-row stripe at assertion edge 1
+  // or 2 and goes on with it, at both phases of s_axil_aclk. The second later
+  // stripe has 4 rows, so that its settings show.
+  task automatic run_reset_idle();
+    int     shapes;
+    int     passes;
+    int     late;
+    int     first_run;
+    int     out_before;
+    int     discarded_before;
+    int     rest;
+    longint assert_edge;
+
+    shapes = load_case("shapes");
+    passes = 4;
+    edge_limit = 20000;
+    check(cases[shapes].changed_pixels(2, 4) > 0, "the first rows of shapes stripe 2 do not tell the settings apart");
+    start_up();
+    send_stripe(shapes, 0, 1);
+    wait_drained();
+
+    for (int i = 0; i < passes; i++) begin
+      late = i / 2;
+      rest = COLUMNS - 2 + late;
+      write_settings(cases[shapes].settings[1]);
+      read_all();
+      first_run = runs.size();
+      out_before = beats_out;
+      discarded_before = beats_discarded;
+      assert_edge = edge_number + 4;
+      if (assert_edge % 2 != i % 2)
+        assert_edge++;
+      fork
+        begin
+          wait_edge(assert_edge - 1);
+          pulse_core_reset(2);
+        end
+        begin
+          wait_edge(assert_edge - 1 + late);
+          send_stripe(shapes, 0, 1, 1'b1);
+        end
+      join
+
+      // Two later stripes, the second with settings written while the first is open
+      fork
+        send_stripe(shapes, 1, 1, 1'b1);
+        begin
+          while (!(runs.size() == first_run + 2))
+            @(posedge clk);
+          write_settings(cases[shapes].settings[2]);
+        end
+      join
+      send_stripe(shapes, 2, 4);
+      wait_drained();
+      read_expect(ADDR_STATUS, 32'h0);
+      read_expect(ADDR_STRIPES, 32'd2);
+      read_all();
+
+      check(runs.size() > first_run && runs[first_run].first_edge == assert_edge + late
+            && runs[first_run].beats == 2 - late,
+            $sformatf("pass %0d: lost stripe not accepted from assertion edge %0d", i, late + 1));
+      check(beats_discarded - discarded_before == rest,
+            $sformatf("pass %0d: %0d beats discarded, expected %0d", i, beats_discarded - discarded_before, rest));
+      check(runs.size() > first_run + 1 && runs[first_run + 1].first_edge == core_release + 3 + rest,
+            $sformatf("pass %0d: discarded beats not accepted back to back from release edge 4", i));
+      check_later_runs(first_run + 1, shapes, 2);
+      check(beats_out - out_before == 5 * COLUMNS,
+            $sformatf("pass %0d: %0d output beats after the reset, expected %0d", i, beats_out - out_before,
+                      5 * COLUMNS));
+    end
+    check(cover_discard_first == passes, $sformatf("%0d of %0d passes discarded a beat at release edge 4",
+                                                   cover_discard_first, passes));
+  endtask
+
   // Register map, transfer orders, requests that meet and the settings cut-off
   task automatic run_axil();
     int          shapes;
@@ -1803,6 +1988,8 @@ module souris_dmr_tb;
       "reset_core": run_reset_core();
       "reset_axil": run_reset_axil();
       "reset_both": run_reset_both();
+      "reset_cut":  run_reset_cut();
+      "reset_idle": run_reset_idle();
       "axil":       run_axil();
       default:      fail({"unknown test ", test_name});
     endcase
