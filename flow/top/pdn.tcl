@@ -73,13 +73,15 @@ add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 # SRAMs and tiles
 # ---------------------------------------------------------------------------
 
-# The SRAMs' M4 supply pins take denser M5 straps over each macro. The
-# die grid's M5 straps stop at the macro's halo, where there are no rows to
-# feed, and reach the rows beyond it. At a pin edge such a strap took the
-# strip in which the wires over the macro drop into the slice: one 0.3 um
-# from bank 2's 256x64 pins left 28 router markers there (run R20).
+# The SRAMs' M4 supply pins take denser M5 straps over each macro. Beside
+# a macro the die grid's M5 straps stop at its halo in x, where there are
+# no rows to feed. There such a strap took the strip in which the wires
+# over the macro drop into the slice, and one 0.3 um from bank 2's 256x64
+# pins left 28 router markers (run R20). Below and above a macro they keep
+# to its outline, since cut back to the halo there, they left the last
+# row's rails unfed over the macro's width and VSS dropped 2.76%.
 define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} \
-  -halo [list $halo $halo_rows $halo $halo_rows]
+  -halo [list $halo 0 $halo 0]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.7 -spacing [expr {1.35 - 0.12}] -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
