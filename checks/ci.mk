@@ -26,6 +26,7 @@ slack-check:
 	  dmr_tile_final=$(BUILD)/dmr_tile/layout/6_final.log \
 	  place_souris_dmr_wns=$(BUILD)/souris_dmr/layout/3_place.log \
 	  souris_dmr_route=$(BUILD)/souris_dmr/layout/5_route.log \
+	  souris_dmr_trim_route=$(BUILD)/souris_dmr/layout/5_trim.log \
 	  souris_dmr_final=$(BUILD)/souris_dmr/layout/6_final.log
 
 checks-test:

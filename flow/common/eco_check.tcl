@@ -52,7 +52,42 @@ if {$::env(BASE_SLACKS) ne ""} {
   }
   close $source
 }
+# Port budgets count from the clock arrival at the register nearest the
+# mean, the SDC's reference pin, which a swapped flop can move or replace
+# by another. A port path with no swapped cell on it may move by as much as
+# that arrival, which no back-off can name: a new reference pin moved two
+# input paths by 0.26 ps of hold (run R20). Its early and late arrivals are
+# kept beside the slacks, by scene and clock.
+proc reference_arrivals {scene clock} {
+  set mode [lindex [split [get_name $scene] _] 0]
+  set_mode $mode
+  set reference [at_mean_arrival $clock]
+  set index [lsearch -exact $reference -reference_pin]
+  if {$index < 0} {
+    error "check: $clock has no reference pin"
+  }
+  set pin [get_full_name [lindex $reference [expr {$index + 1}]]]
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text whole early late]} {
+    error "check: no arrival of $clock at the reference pin $pin"
+  }
+  return [list $early $late]
+}
+proc is_port_path {path} {
+  expr {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]}
+}
+
 set slacks [dict create]
+set references [dict create]
+foreach scene [get_scenes] {
+  foreach clock {clk s_axil_aclk} {
+    if {[llength [get_clocks -quiet $clock]] > 0} {
+      lassign [reference_arrivals $scene $clock] early late
+      dict set references "reference [get_name $scene] $clock early" $early
+      dict set references "reference [get_name $scene] $clock late" $late
+    }
+  }
+}
 set named [dict create]
 set failing 0
 set unchanged 0
@@ -76,10 +111,28 @@ foreach scene [get_scenes] {
       }
       if {$found} continue
       # 0.05 ps: the rounding of a slack written and read again
-      if {[dict exists $base $key] && $slack >= [dict get $base $key] - 0.05} {
+      set allowance 0.05
+      if {[is_port_path $path]} {
+        set shift 0.0
+        dict for {reference arrival} $references {
+          if {[lindex $reference 1] eq [get_name $scene] && [dict exists $base $reference]} {
+            set shift [expr {max($shift, abs($arrival - [dict get $base $reference]))}]
+          }
+        }
+        set allowance [expr {$allowance + $shift}]
+      }
+      # A path that stood over the margin before counts as at the margin
+      set before [dict get $margins $side]
+      if {[dict exists $base $key]} {
+        set before [dict get $base $key]
+      }
+      if {([dict exists $base $key] || [is_port_path $path]) && $slack >= $before - $allowance} {
         incr unchanged
       } else {
         incr unmended
+        puts [format "check: %s from %s at %.3f ps, before %s" $key \
+                [get_full_name [get_property $path startpoint]] $slack \
+                [expr {[dict exists $base $key] ? [dict get $base $key] : "none"}]]
       }
     }
   }
@@ -87,6 +140,9 @@ foreach scene [get_scenes] {
 set target [open $::env(SLACKS) w]
 dict for {key slack} $slacks {
   puts $target [format "%s\t%.3f" $key $slack]
+}
+dict for {key arrival} $references {
+  puts $target [format "%s\t%.3f" $key $arrival]
 }
 close $target
 

@@ -10,7 +10,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # Slow and fast share the session.
 read_top_corners
 
-read_db $build/5_route.odb
+read_db $build/5_trim.odb
 set ::clock_tree_built 1
 set_layer_parasitics
 set_extraction_rules_file $platform/rcx_patterns.rules
