@@ -2,11 +2,12 @@
 # pnr_top.mk : laypnr top layout with the hardened tiles
 # ===========================================================================
 
-HELP_TARGETS += floorplan-top place-top cts-top route-top final-top gds-top picture-top
+HELP_TARGETS += floorplan-top place-top cts-top route-top trim-top final-top gds-top picture-top
 HELP_floorplan-top  = die, tiles, SRAM spine, grid, pins and scan flops
 HELP_place-top      = top placement, scan chains and timing at SS
 HELP_cts-top        = top clock trunk and trees, setup and hold repair at SS and FF
 HELP_route-top      = top global route, repair and detailed route with its DRC report
+HELP_trim-top       = top clock balance of tiles and port registers trimmed on extracted wires
 HELP_final-top      = top fill, final database, DEF and netlist, extracted timing
 HELP_gds-top        = top GDS with the kit cells and the tiles merged in
 HELP_picture-top    = picture of the top's final layout, scaled into doc/layout_top.png
@@ -56,9 +57,13 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/4_cts.odb flow/top/route.tcl $(TOP_SETU
 	$(call pnr_stage,5_route,flow/top/route.tcl,$(TOP_VARIABLES))
 	@grep -E '^(timing|route):|GRT-0018|GRT-9011' $(@D)/5_route.log
 
+$(TOP_LAYOUT)/5_trim.odb: $(TOP_LAYOUT)/5_route.odb flow/top/trim.tcl $(TOP_SETUP)
+	$(call pnr_stage,5_trim,flow/top/trim.tcl,$(TOP_VARIABLES))
+	@grep -E '^(trim|timing|route):' $(@D)/5_trim.log
+
 TOP_FINAL_FILES = $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
 
-$(TOP_FINAL_FILES) &: $(TOP_LAYOUT)/5_route.odb flow/top/finish.tcl $(TOP_SETUP)
+$(TOP_FINAL_FILES) &: $(TOP_LAYOUT)/5_trim.odb flow/top/finish.tcl $(TOP_SETUP)
 	$(call pnr_stage,6_final,flow/top/finish.tcl,$(TOP_VARIABLES))
 	@grep -E '^(timing|cells|vt):|DPL-0001' $(@D)/6_final.log
 
@@ -70,9 +75,10 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow/c
 $(BUILD)/souris_dmr/layout_final.png: $(TOP_LAYOUT)/final.def flow/common/picture.tcl
 	$(call picture,$(TOP_LAYOUT)/final.def,$@,$(abspath $(TILE_VIEWS)/dmr_tile.lef),0.25)
 
-.PHONY: cts-top route-top final-top gds-top picture-top
+.PHONY: cts-top route-top trim-top final-top gds-top picture-top
 cts-top: $(TOP_LAYOUT)/4_cts.odb
 route-top: $(TOP_LAYOUT)/5_route.odb
+trim-top: $(TOP_LAYOUT)/5_trim.odb
 final-top: $(TOP_FINAL_FILES)
 gds-top: $(TOP_LAYOUT)/final.gds
 picture-top: $(BUILD)/souris_dmr/layout_final.png
