@@ -74,8 +74,7 @@
       "+test=reset_core +seed=3",
       "+test=reset_axil +seed=4",
       "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_cut",
-      "+test=reset_idle",
+      "+test=reset_source",
       "+test=axil +seed=6"
     ]
   },

@@ -1723,12 +1723,14 @@ module souris_dmr_tb;
     int     first_run;
     int     out_before;
     int     discarded_before;
+    int     discard_first_before;
     int     rest;
     longint assert_edge;
 
     shapes = load_case("shapes");
     passes = 4;
-    edge_limit = 20000;
+    discard_first_before = cover_discard_first;
+    edge_limit = edge_number + 20000;
     check(cases[shapes].changed_pixels(2, 4) > 0, "the first rows of shapes stripe 2 do not tell the settings apart");
     start_up();
     send_stripe(shapes, 0, 1);
@@ -1783,8 +1785,9 @@ module souris_dmr_tb;
             $sformatf("pass %0d: %0d output beats after the reset, expected %0d", i, beats_out - out_before,
                       5 * COLUMNS));
     end
-    check(cover_discard_first == passes, $sformatf("%0d of %0d passes discarded a beat at release edge 4",
-                                                   cover_discard_first, passes));
+    check(cover_discard_first - discard_first_before == passes,
+          $sformatf("%0d of %0d passes discarded a beat at release edge 4",
+                    cover_discard_first - discard_first_before, passes));
   endtask
 
   // Register map, transfer orders, requests that meet and the settings cut-off
@@ -1990,6 +1993,10 @@ module souris_dmr_tb;
       "reset_both": run_reset_both();
       "reset_cut":  run_reset_cut();
       "reset_idle": run_reset_idle();
+      "reset_source": begin
+        run_reset_cut();
+        run_reset_idle();
+      end
       "axil":       run_axil();
       default:      fail({"unknown test ", test_name});
     endcase
