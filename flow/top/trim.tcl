@@ -224,6 +224,47 @@ foreach level {leaf parent grandparent} {
   puts "trim: [dict size $buffers] $level buffers of late port registers, [llength $swapped] swapped to SLVT so far"
 }
 
+# A leaf buffer whose port registers are still over 28 ps late is sized
+# among the SLVT buffers for the earliest of them, and legalised below.
+set leaf_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+                BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set late_leaves {}
+dict for {pin offset} [port_spread $port_cells slow] {
+  if {$offset <= 28.0} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend late_leaves [[$driver getInst] getName] $pin
+  }
+}
+proc latest_of {pins} {
+  set offsets [port_spread $::port_cells slow]
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [dict get $offsets $pin])}]
+  }
+  return $latest
+}
+dict for {leaf pins} $late_leaves {
+  set first_cell [get_property [get_cells $leaf] ref_name]
+  set best_cell $first_cell
+  set best [latest_of $pins]
+  foreach master $leaf_cells {
+    replace_cell [get_cells $leaf] $master
+    set trial [latest_of $pins]
+    if {$trial < $best} {
+      set best_cell $master
+      set best $trial
+    }
+  }
+  replace_cell [get_cells $leaf] $best_cell
+  if {$best_cell ne $first_cell} {
+    lappend resized [$block findInst $leaf]
+    puts [format "trim: %s from %s to %s, its port registers %+.1f ps at most" $leaf $first_cell $best_cell $best]
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
