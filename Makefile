@@ -91,14 +91,16 @@ signoff:
 	done; \
 	exit $$status
 
-# The layouts before the ECO are release 1.0's: each rebuilt file named in
-# RELEASE_FILES must carry its hash in runs/release_1.0.sha256
-RELEASE_HASHES = runs/release_1.0.sha256
+# The layouts before the ECO are those of run R20: each rebuilt file named in
+# RELEASE_FILES must carry its hash in RELEASE_HASHES. The tile's files are
+# also release 1.0's (runs/release_1.0.sha256).
+RELEASE_NAME   = run R20
+RELEASE_HASHES = runs/r20_layouts.sha256
 RELEASE_FILES ?= $(BUILD)/dmr_tile/layout/final.def $(BUILD)/dmr_tile/layout/final.gds \
                  $(BUILD)/souris_dmr/layout/final.def $(BUILD)/souris_dmr/layout/final.gds
 
 HELP_TARGETS += release-layouts
-HELP_release-layouts = compare the rebuilt layouts before the ECO with release 1.0's, byte for byte
+HELP_release-layouts = compare the rebuilt layouts before the ECO with run R20's, byte for byte
 
 .PHONY: release-layouts
 release-layouts:
@@ -106,10 +108,10 @@ release-layouts:
 	for file in $(RELEASE_FILES); do \
 	  name=build/$${file#$(BUILD)/}; \
 	  hash=$$(awk -v name=$$name '$$2 == name { print $$1 }' $(RELEASE_HASHES)); \
-	  if [ -z "$$hash" ]; then echo "FAIL  $$name has no hash of release 1.0"; status=1; \
+	  if [ -z "$$hash" ]; then echo "FAIL  $$name has no hash of $(RELEASE_NAME)"; status=1; \
 	  elif [ ! -f $$file ]; then echo "FAIL  $$file missing"; status=1; \
-	  elif [ "$$(sha256sum < $$file | cut -d' ' -f1)" != "$$hash" ]; then echo "FAIL  $$file differs from release 1.0"; status=1; \
-	  else echo "pass  $$file equals release 1.0"; fi; \
+	  elif [ "$$(sha256sum < $$file | cut -d' ' -f1)" != "$$hash" ]; then echo "FAIL  $$file differs from $(RELEASE_NAME)"; status=1; \
+	  else echo "pass  $$file equals $(RELEASE_NAME)"; fi; \
 	done; \
 	exit $$status
 

@@ -283,7 +283,9 @@ alternate at half the pitch per net. M7 runs in pairs, a ``VSS`` strap
 0.3 um west of each ``VDD`` strap, at a ninth of the tile column pitch, so
 that a ``VDD`` strap lies over each tile's centre line. M7 crosses every
 tile and meets the tile's M6 supply pins through V6 arrays with cuts at
-0.08 um, and the M8 and M9 mesh feeds M7 from the bumps.
+0.08 um, and the M8 and M9 mesh feeds M7 from the bumps. The spine's M5
+straps stop at each SRAM's halo of 0.54 um, which holds no row, so that
+wires over an SRAM drop into its slice beside the pin edge.
 
 .. table:: Top power grid
 
@@ -292,7 +294,7 @@ tile and meets the tile's M6 supply pins through V6 arrays with cuts at
    =====  ==========  ==============  ==================================================
    M1     0.018       0.54 um         Spine rows
    M2     0.018       0.54 um         Spine rows
-   M5     0.12        2.7 um          Spine, and over each SRAM to its M4 supply pins
+   M5     0.12        2.7 um          Spine rows, and over each SRAM to its M4 supply pins
    M6     0.288       5.4 um          Spine only
    M7     0.544       11.415 um       Whole die
    M8     1.6         5.4 um          Whole die
@@ -551,7 +553,7 @@ layers of the post-ECO database, in the steps below.
    and extract. No cell may move, so the sign-off's frozen check holds
    ``base_layers`` against the post-ECO database.
 5. Sign off the level again with the changed RTL as its reference. Each
-   post-ECO level of release 1.2 is to keep at least 7 ps of setup and
+   post-ECO level of a release with spares is to keep at least 7 ps of setup and
    hold in both modes for the new wires, and the flat run of the top with
    its tiles 7 ps at SS and FF. No layout with spares has reached its
    recovery yet, so these margins are targets, not figures.

@@ -761,13 +761,12 @@ overflowed global routing there. The spares take 0.5% of the tile's
 standard-cell area and 1.7% of the top's, against a limit of 3%.
 
 The clusters are placed only when a level is built with ``TILE_SPARES=1``
-or ``TOP_SPARES=1``, and the default build places none, so that it still
-gives release 1.1's layouts. The tile with its spares closed and passed its
+or ``TOP_SPARES=1``, and the default build places none. The tile with its spares closed and passed its
 sign-off (run R19). The top has not closed with them: its clusters cost
 22 ps or more of setup at global route on the SRAM read paths into the
 feeders, and the top built on the views of the tile with spares, even
 without spares of its own, kept router markers along the pin edge of bank
-2's 256x64 SRAM (run R19).
+2's 256x64 SRAM with the grid of that run (run R19).
 
 A spare flop is a scan flop like every other. Its data input is tied low,
 its scan enable is on ``scan_en`` and it is stitched into a chain by its

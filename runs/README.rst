@@ -50,6 +50,8 @@ sign-off's DRC.
    R19     tile    6           GDS spares   +16        0         +9    0         0     5,783
    R19     top     6           route spare  -18        0         -12   0         36    --
    R19     top     6           route        -117       -1.5      -13   0         37    --
+   R20     top     6           route        +5         0         +15   0         28    --
+   R20     top     6           GDS          +2         0         +15   0         0     5,492
    ======  ======  ==========  ===========  =========  ========  ====  ========  ====  ==========
 
 The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
@@ -59,7 +61,8 @@ The records are ``r01_tile_bins.rst``, ``r02_place_twelve_bins.rst``,
 ``r11_top_ir_standin.rst``, ``r12_tile_power.rst``, ``r13_top_closure.rst``,
 ``r14_eco_signoff.rst``, ``r15_rebuild_and_drop_model.rst``,
 ``r16_flat_eco_and_grid.rst``, ``r17_top_grid_and_tile_clocks.rst``,
-``r18_eco_guard.rst`` and ``r19_spare_cells.rst``. R13's slacks are the flow's, and R14's the
+``r18_eco_guard.rst``, ``r19_spare_cells.rst`` and
+``r20_stream_resync.rst``. R13's slacks are the flow's, and R14's the
 sign-off's of the top after its ECO. R15 rebuilt R13 and R14 from a clean
 clone, with equal files, and holds the whole runs before the ECO. R16's
 first row is the best of its three grid layouts at global route, and its
@@ -70,9 +73,14 @@ flat run after its ECO, on R17's layouts before the ECO. R19's rows are
 the tile with spares (flow's final slacks, its sign-off's DRC), the top
 with spares placed after global placement, and the top without spares on
 the views of the tile with spares, both routed with markers left.
+R20's rows are the top from the RTL of commit a7c5a75, first with the flow
+of release 1.1 and then with the grid of commit 14f5f89 and the trim stage
+of commit 40b8f5a, with the flow's slacks, the hold of the worse corner
+and the sign-off's cell area.
 ``release_1.0.sha256``
 holds the hashes of release 1.0's layouts before the ECO, written by
-``sha256sum`` from R17's build, and ``make release-layouts`` compares a
-rebuild with them. R02 ran on scratch netlists from the project's
+``sha256sum`` from R17's build. ``r20_layouts.sha256`` holds those of
+R20's layouts before the ECO, written by ``sha256sum`` from R20's build,
+and ``make release-layouts`` compares a rebuild with them. R02 ran on scratch netlists from the project's
 synthesis rules. R03 and R04 ran from the committed build rules with the RTL of
 commit 8bdc924, R04 with the top floorplan of commit 740dd42.

@@ -29,18 +29,18 @@ dmr_tile_eco,timed_endpoints,28798
 dmr_tile_eco,wire_length_um,137052
 souris_dmr,bench_latency_cycles,23
 souris_dmr,bench_samples_per_kclk,8000
-souris_dmr,cell_area_um2,5540.41
+souris_dmr,cell_area_um2,5491.51
 souris_dmr,core_area_um2,20827.2
 souris_dmr,die_area_um2,85996.3
 souris_dmr,excepted_endpoints,0
 souris_dmr,exceptions,2
-souris_dmr,hold_slack_ns,0.013102
+souris_dmr,hold_slack_ns,0.013461
 souris_dmr,period_ns,0.714
-souris_dmr,power_mw,398.845
-souris_dmr,setup_slack_ns,0.01105
-souris_dmr,synth_cells,18319
-souris_dmr,timed_endpoints,36146
-souris_dmr,wire_length_um,667945
+souris_dmr,power_mw,398.416
+souris_dmr,setup_slack_ns,0.00685
+souris_dmr,synth_cells,18353
+souris_dmr,timed_endpoints,36150
+souris_dmr,wire_length_um,658978
 souris_dmr_eco,bench_latency_cycles,23
 souris_dmr_eco,bench_samples_per_kclk,8000
 souris_dmr_eco,cell_area_um2,5540.41
