@@ -340,8 +340,8 @@ split between them as listed below with the figures read so far.
    Level  Share   Path                                    Figure
    =====  ======  ======================================  =============================================
    Top    2.25%   Bumps to the tile supply pins and to    Sign-off after the ECO, ``VDD`` 1.50% and
-                  the spine's cells and macros            ``VSS`` 1.91%, own check ``VDD`` 1.10% and
-                                                          ``VSS`` 1.22% (run R17), estimates
+                  the spine's cells and macros            ``VSS`` 1.91%, own check ``VDD`` 0.92% and
+                                                          ``VSS`` 1.30% (run R20), estimates
    Tile   0.75%   Tile supply pins to the tile's cells    ``VDD`` 0.58% (run R08)
    =====  ======  ======================================  =============================================
 

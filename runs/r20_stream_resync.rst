@@ -251,9 +251,12 @@ sign-off runs are listed below, each with ``--record``, one at a time.
    ==================  ===============  =============  ============  ================
    ``dmr_tile``        SIGNOFF PASS     +12.3          +9.5          35.0
    ``souris_dmr``      SIGNOFF PASS     +6.9           +13.5         398.4
-   ``dmr_tile_eco``    @@TILE_ECO_V@@
-   ``souris_dmr_eco``  @@TOP_ECO_V@@
+   ``dmr_tile_eco``    SIGNOFF PASS     +11.9          +10.0         34.7
+   ``souris_dmr_eco``  SIGNOFF PASS     +6.8           +13.5         395.2
    ==================  ===============  =============  ============  ================
+
+The sign-off's drop check read VDD 1.52% and VSS 1.93% before the
+recovery and 1.50% and 1.91% after it.
 
 Two earlier whole runs of ``souris_dmr`` were stopped or failed as section
 4 and 5 tell: variant B's on the drop check, and variant C's untrimmed
@@ -281,7 +284,7 @@ recovery where it applies.
    ``make flat-timing``                        40 of 40, setup +8.6 ps, FF hold +9.5 ps
    ``make flat-timing-eco``                    40 of 40, setup +8.9 ps, FF hold +10.6 ps
    ``make ir-top``                             VDD 0.92%, VSS 1.30%
-   ``make vt-check``, ``vt-eco``               SLVT at most 12.9%; top RVT 92.3% and
+   ``make vt-check``, ``vt-eco``               SLVT at most 9.7%; top RVT 92.3% and
                                                112.37 to 36.74 uW after the recovery
    ``make floorplan-check``, ``slack-check``   pass
    ``make spares-check``, ``spares-eco``,      open levels reported as pending
@@ -290,6 +293,10 @@ recovery where it applies.
 
 8. Not run
 ==========
+
+``.ci/run`` on a clean clone of commit 9457166, with an empty home folder,
+passed 15 of 15 steps in about 30 minutes, and its rebuilt ``final.def``
+of both levels and the tile's ``final.gds`` equal R20's.
 
 ``make signoff`` was not run on a clean clone of this commit, and the
 release runs (``signoff run --release``) were not made, so no release is

@@ -43,15 +43,15 @@ souris_dmr,timed_endpoints,36150
 souris_dmr,wire_length_um,658978
 souris_dmr_eco,bench_latency_cycles,23
 souris_dmr_eco,bench_samples_per_kclk,8000
-souris_dmr_eco,cell_area_um2,5540.41
+souris_dmr_eco,cell_area_um2,5491.51
 souris_dmr_eco,core_area_um2,20827.2
 souris_dmr_eco,die_area_um2,85996.3
 souris_dmr_eco,excepted_endpoints,0
 souris_dmr_eco,exceptions,2
-souris_dmr_eco,hold_slack_ns,0.013102
+souris_dmr_eco,hold_slack_ns,0.013467
 souris_dmr_eco,period_ns,0.714
-souris_dmr_eco,power_mw,395.456
-souris_dmr_eco,setup_slack_ns,0.010911
-souris_dmr_eco,synth_cells,18319
-souris_dmr_eco,timed_endpoints,36146
-souris_dmr_eco,wire_length_um,667945
+souris_dmr_eco,power_mw,395.235
+souris_dmr_eco,setup_slack_ns,0.00684
+souris_dmr_eco,synth_cells,18353
+souris_dmr_eco,timed_endpoints,36150
+souris_dmr_eco,wire_length_um,658978
