@@ -121,8 +121,8 @@ top routed clean with the same strap, so the strip was a marginal one.
 
 Two repairs on the routed database failed first. A further detailed route
 from its wires swung between 90 and 478 markers over 15 iterations and was
-stopped. ``finish_route`` tried each marker's window up to 14 pitches wide
-and left all 28. Two flow changes were then built side by side from the
+stopped. The router's own mending of the last markers on a routed
+database tried each marker's window up to 14 pitches wide and left all 28. Two flow changes were then built side by side from the
 floorplan, each with seven threads.
 
 .. table:: Flow changes at bank 2's pin edge

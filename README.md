@@ -18,8 +18,8 @@ This commit's layouts (run R20) carry the RTL of commit a7c5a75, in which
 the stream input drops the beats that follow a core reset up to the next
 stripe start, so that a source that goes on with a cut stripe stays in step.
 The tile is release 1.0's, byte for byte, and the top was built again from
-the new RTL with the grid of commit 14f5f89. Both levels carry the Vt
-recovery of release 1.1. Release 1.1 (commit dd24d43, runs R17 and R18)
+the new RTL with the grid of commit 14f5f89 and the clock trim stage of
+commit 40b8f5a. Both levels then take release 1.1's Vt recovery. Release 1.1 (commit dd24d43, runs R17 and R18)
 lacks the repair. No release is declared on these layouts yet, since their
 release runs were not made (section Status). Release 1.2, spare cells in
 the base layer, was not made (section Spare cells).
