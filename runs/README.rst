@@ -80,7 +80,8 @@ and the sign-off's cell area.
 ``release_1.0.sha256``
 holds the hashes of release 1.0's layouts before the ECO, written by
 ``sha256sum`` from R17's build. ``r20_layouts.sha256`` holds those of
-R20's layouts before the ECO, written by ``sha256sum`` from R20's build,
+R20's layouts before the ECO, those of release 1.3, written by
+``sha256sum`` from R20's build,
 and ``make release-layouts`` compares a rebuild with them. R02 ran on scratch netlists from the project's
 synthesis rules. R03 and R04 ran from the committed build rules with the RTL of
 commit 8bdc924, R04 with the top floorplan of commit 740dd42.

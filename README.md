@@ -14,15 +14,15 @@ holds the line buffers (16 SRAMs), the feeder, a two-port confidence store
 and the AXI4-Lite registers in a spine between two rows of four hardened
 tiles `dmr_tile`, one per 256-pixel lane.
 
-This commit's layouts (run R20) carry the RTL of commit a7c5a75, in which
+This is release 1.3 of the block. Its layouts (run R20) carry the RTL of
+commit a7c5a75, in which
 the stream input drops the beats that follow a core reset up to the next
 stripe start, so that a source that goes on with a cut stripe stays in step.
 The tile is release 1.0's, byte for byte, and the top was built again from
 the new RTL with the grid of commit 14f5f89 and the clock trim stage of
 commit 40b8f5a. Both levels then take release 1.1's Vt recovery. Release 1.1 (commit dd24d43, runs R17 and R18)
-lacks the repair. No release is declared on these layouts yet, since their
-release runs were not made (section Status). Release 1.2, spare cells in
-the base layer, was not made (section Spare cells).
+lacks the repair. Release 1.2, spare cells in the base layer, was not made
+(section Spare cells).
 
 ![Top-level layout](doc/layout.png)
 
@@ -72,7 +72,7 @@ are estimates.
 | RVT share after recovery | at least 35% | tile 82.1%, top 92.3% by count | R20 |
 | TT leakage, Liberty sum | reported before and after | tile 53.56 to 31.46 uW, top 112.37 to 36.74 uW | R20 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the tile and the top, before and after the ECO | R20 |
-| Release | release run at each level | not run on these layouts; release 1.1 (R18) lacks the stream repair | R18 |
+| Release 1.3 | release run at each level | SIGNOFF PASS under the release bars for `dmr_tile_eco` and `souris_dmr_eco` | R20 |
 
 ## Status
 
@@ -91,9 +91,9 @@ Open, in `signoff/pending` with its figure: the top spine's utilization of
 57.4% against 62%, the top's registers on port paths at +35.0 ps from the
 mean against the 30 ps of the specification's clock targets (both own
 targets that the sign-off command does not measure), and the spare cells
-of both levels (R19), which the default build does not place. The release
-runs (`signoff run --release`) were not made on these layouts, so no
-release is declared on them.
+of both levels (R19), which the default build does not place. Release 1.3
+is declared on these layouts: the release runs of the post-ECO tile and
+top give SIGNOFF PASS (R20).
 
 ## Changes since release 1.1
 
