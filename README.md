@@ -15,14 +15,14 @@ and the AXI4-Lite registers in a spine between two rows of four hardened
 tiles `dmr_tile`, one per 256-pixel lane.
 
 This is release 1.3 of the block. Its layouts (run R20) carry the RTL of
-commit a7c5a75, in which
-the stream input drops the beats that follow a core reset up to the next
-stripe start, so that a source that goes on with a cut stripe stays in step.
-The tile is release 1.0's, byte for byte, and the top was built again from
-the new RTL with the grid of commit 14f5f89 and the clock trim stage of
-commit 40b8f5a. Both levels then take release 1.1's Vt recovery. Release 1.1 (commit dd24d43, runs R17 and R18)
-lacks the repair. Release 1.2, spare cells in the base layer, was not made
-(section Spare cells).
+commit a7c5a75, in which the stream input drops the beats that follow a core
+reset up to the next stripe start, so that a source that goes on with a cut
+stripe stays in step. The tile is release 1.0's, byte for byte, and the top
+was built again from the new RTL with the grid of commit 14f5f89 and the
+clock trim stage of commit 40b8f5a. Both levels then take release 1.1's Vt
+recovery. Release 1.1 (commit dd24d43, runs R17 and R18) lacks the repair.
+Release 1.2, spare cells in the base layer, was not made (section Spare
+cells).
 
 ![Top-level layout](doc/layout.png)
 
@@ -80,12 +80,11 @@ Closed: the RTL of both levels with the stream input's repair, the
 testbench, constraints of both modes, synthesis, floorplan, grid, scan,
 placement, clock trees, routing, the top's clock trim, fill and GDS of both
 levels, the Vt-recovery ECO of both levels on their closed databases, the
-hand-off views, every sign-off item of both levels before and after the
-ECO, and the own checks: scan shift, the
-four-state reset check, flat timing with port paths and clock balance
-before and after the ECO, the top's static drop over its supply pins
-(`make ir-top`), Vt shares and leakage, and the floorplan and scan
-targets.
+hand-off views, every sign-off item of both levels before and after the ECO,
+and the own checks: scan shift, the four-state reset check, flat timing with
+port paths and clock balance before and after the ECO, the top's static drop
+over its supply pins (`make ir-top`), Vt shares and leakage, and the
+floorplan and scan targets.
 
 Open, in `signoff/pending` with its figure: the top spine's utilization of
 57.4% against 62%, the top's registers on port paths at +35.0 ps from the
